@@ -23,7 +23,7 @@ reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 slow_libs = $(SLOW_CELLS) $(foreach m,$(1),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: place part-synth part-floorplan part-place part-picture part-timing part-check part-hold \
-	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-timing top-check top-cts top-grt top-cts-timing \
+	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-timing top-check top-cts top-grt top-route top-final top-cts-timing \
 	clean-part clean-top
 
 place: part-place top-place
@@ -239,6 +239,15 @@ top-cts: $(TOP_PLACED)
 
 top-grt:
 	$(call orfs,cdec_top) do-grt
+
+top-route:
+	$(call orfs,cdec_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, extracted parasitics and GDS. TOP_FILL is do-6_1_fill from the
+# routed database, or empty where the ECO has written 6_1_fill.odb.
+TOP_FILL ?= do-6_1_fill
+top-final:
+	$(call orfs,cdec_top) $(TOP_FILL) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 top-cts-timing:
 	mkdir -p $(BUILD)/cdec_top/cts

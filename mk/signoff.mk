@@ -32,11 +32,13 @@ signoff-part-build: clean-part
 signoff-part:
 	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS)
 
-# Top, as far as its flow goes, on the partition's final views
+# Top, to GDS on the partition's final views
 signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts
 	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-final
 
 signoff-top:
 	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS)

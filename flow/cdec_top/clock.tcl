@@ -50,6 +50,56 @@ foreach port {clk ring_clk} {
   puts "clock trunk $port: [dict size $trunk] nets to the partitions"
 }
 
+# Near and far partitions
+# With the trunk rule the far partitions' clock pins arrive about 0.23 ns before the near
+# ones, since the tree builder balanced them on default wires. Buffers put in series before
+# each early pin, on the trunk rule too, bring it within 0.08 ns of the latest.
+proc pin_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return $latest
+}
+
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "cdec_part"} {
+    lappend partitions [$inst getName]
+  }
+}
+set tolerance 0.08e-9
+set added {}
+foreach clock_pin {clk ring_clk} {
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach part $partitions {
+      dict set arrivals $part [pin_arrival $part/$clock_pin]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early [dict filter $arrivals script {part arrival} {expr {$latest - $arrival > $tolerance}}]
+    if {[dict size $early] == 0} {
+      break
+    }
+    foreach part [dict keys $early] {
+      set box [[[ord::get_db_block] findInst $part] getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMax]]]
+      set pin [get_pins $part/$clock_pin]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -location $location -buffer_name trunk_delay_${part}_${clock_pin}_$round -net_name trunk_delay_net_${part}_${clock_pin}_$round
+      assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $pin]]
+      dict incr added $part/$clock_pin
+    }
+  }
+}
+puts "partition clock buffers: $added"
+estimate_parasitics -placement
+
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -70,3 +120,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# Partition clock pins as built
+foreach clock_pin {clk ring_clk} {
+  foreach part $partitions {
+    puts [format "partition clock %s/%s: %.3f ns" $part $clock_pin [expr {[pin_arrival $part/$clock_pin] * 1e9}]]
+  }
+}

@@ -9,6 +9,7 @@ TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part.lef
 export ADDITIONAL_LIBS = $(call macro_libs,$(TOP_MACROS),typ_1p20V_25C) $(PART_VIEWS)/cdec_part_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(call macro_libs,$(TOP_MACROS),slow_1p08V_125C) $(PART_VIEWS)/cdec_part_slow.lib
+export ADDITIONAL_GDS = $(call macro_gds,$(TOP_MACROS)) $(PART_VIEWS)/6_final.gds
 export ADDITIONAL_FAST_LIBS = $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(PART_VIEWS)/cdec_part_fast.lib
 
 # Synthesis, by the project's own script, with the partition a black box
@@ -20,9 +21,13 @@ export TOP_SDC
 export SDC_FILE = $(TOP_SDC)
 
 # Floorplan: four partitions of 1690 x 514.08 um, 29.84 um apart and 20 um above the south
-# edge, under a 206.8 um band for the line buffers and the top's logic
-export DIE_AREA = 0 0 6870.0 740.88
-export CORE_AREA = 9.6 3.78 6860.16 737.1
+# edge, under a 259.72 um band for the line buffers and the top's logic. The band was 206.8 um
+# until global routing showed that the strip between the partitions and the line buffers,
+# 84 um there, carries every horizontal wire past a line buffer: the router gives no track
+# over a line buffer, and about 390 nets cross each one (run record top_cts_1). The strip is
+# now 140.94 um.
+export DIE_AREA = 0 0 6870.0 797.58
+export CORE_AREA = 9.6 3.78 6860.16 793.8
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
@@ -37,8 +42,9 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/cdec_top/supply.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cdec_top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_place.tcl
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/resize.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/cdec_top/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
@@ -61,3 +67,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/cdec_top/route.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -45,3 +45,38 @@ for {set p 0} {$p < 4} {incr p} {
   set spine [expr {$x + $part_width / 2.0}]
   place_block $buffer [expr {round(($spine - $width / 2.0) / 0.48) * 0.48}] [expr {$core_uy - $height}] R0
 }
+
+# Channels and south strip kept clear
+# Logic or clock buffers legalized there reach the band only through a channel, and the
+# router takes their nets along the south strip. In the first global route of this
+# floorplan, 35 nets and a clock branch ran there for up to 1.7 mm. The south strip keeps
+# a gap under each partition's south spine for the column port buffers and their wires.
+# Placement is blocked there. Global routing blocks the horizontal layers over the same
+# areas (route.tcl).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cdec_part"} {
+    lappend parts [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set parts [lmap entry [lsort -integer -index 0 $parts] {lindex $entry 1}]
+set strip_top [[lindex $parts 0] yMin]
+set band_bottom [[lindex $parts 0] yMax]
+set port_gap [ord::microns_to_dbu 100.0]
+set keepouts {}
+set west [$core xMin]
+foreach box $parts {
+  set spine [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend keepouts [list $west [$core yMin] [expr {$spine - $port_gap}] $strip_top]
+  set west [expr {$spine + $port_gap}]
+}
+lappend keepouts [list $west [$core yMin] [$core xMax] $strip_top]
+foreach box [lrange $parts 0 end-1] next [lrange $parts 1 end] {
+  lappend keepouts [list [$box xMax] $strip_top [$next xMin] $band_bottom]
+}
+foreach area $keepouts {
+  odb::dbBlockage_create $block {*}$area
+}
+puts "channels and south strip: [llength $keepouts] placement blockages"

@@ -33,4 +33,4 @@ set_io_pin_constraint -pin_names $north -region top:[expr {$middle - 60.0}]-[exp
 set_io_pin_constraint -group -order -pin_names [names m_axis_tdata*]
 
 set west [concat [names ring_*] [names test_mode] [names scan_en] [names scan_in*] [names scan_out*] [names mbist_*]]
-set_io_pin_constraint -pin_names $west -region left:520-700
+set_io_pin_constraint -pin_names $west -region left:545-785

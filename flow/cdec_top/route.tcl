@@ -41,3 +41,19 @@ puts "partition antennas: $count diodes"
 global_connect
 detailed_placement
 check_placement
+
+# Horizontal layers off the channels and the south strip
+# They take the areas of the floorplan's placement blockages, so that a full band shows as
+# overflow rather than as a detour along the south strip.
+set tech [[ord::get_db] getTech]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach layer {Metal3 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Metal3 keeps more of its tracks than in the partition: the router gives no track over a
+# line buffer, so every horizontal wire past one runs in the strip below it, on Metal3 and
+# Metal5 alone.
+set_global_routing_layer_adjustment Metal3 0.3

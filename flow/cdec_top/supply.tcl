@@ -77,7 +77,7 @@ lassign [lindex [dict get $pins VDD] 0] first_inst pin_lx pin_ly pin_ux pin_uy
 # Stubs onto the pins, one every fourth strap of each net. A VSS stub passes the VDD
 # bus through a gap, so the VDD stubs sit between them.
 set stub_width [ord::microns_to_dbu 10.0]
-set cap_length [ord::microns_to_dbu 80.0]
+set cap_length [ord::microns_to_dbu 60.0]
 set cap_y [expr {$pin_uy + [ord::microns_to_dbu 15.0]}]
 set margin [expr {($pin_uy - $pin_ly - 2 * $bus_width - $spacing) / 2}]
 set vss_bus_y [expr {$pin_ly + $margin}]
@@ -98,8 +98,34 @@ foreach inst $partitions {
   }
 }
 
-# Pin buses: VSS whole, VDD broken where a VSS stub passes
-draw VSS $row_lx $vss_bus_y $row_ux [expr {$vss_bus_y + $bus_width}]
+# South straps
+# The south strip's rows, which hold the column port buffers, are fed by a pair of straps
+# down each partition's south spine. The partition leaves TopMetal2 free. The VDD strap
+# keeps clear of the VSS stubs, and the VSS bus is broken where it passes.
+set strap_width [ord::microns_to_dbu 10.0]
+set strap_offset [ord::microns_to_dbu 20.0]
+set strap_clearance [expr {$stub_width / 2 + $spacing + $strap_width / 2 + [ord::microns_to_dbu 1.0]}]
+set south_straps {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set spine [expr {([$box xMin] + [$box xMax]) / 2}]
+  set vdd_x [expr {$spine - $strap_offset}]
+  foreach centre [lsort -integer -decreasing [dict get $stubs VSS]] {
+    if {abs($centre - $vdd_x) < $strap_clearance} {
+      set vdd_x [expr {$centre - $strap_clearance}]
+    }
+  }
+  lappend south_straps [list $vdd_x [expr {$spine + $strap_offset}]]
+}
+
+# Pin buses: VSS broken where a VDD south strap passes, VDD broken where a VSS stub passes
+set x $row_lx
+foreach pair $south_straps {
+  set centre [lindex $pair 0]
+  draw VSS $x $vss_bus_y [expr {$centre - $strap_width / 2 - $spacing}] [expr {$vss_bus_y + $bus_width}]
+  set x [expr {$centre + $strap_width / 2 + $spacing}]
+}
+draw VSS $x $vss_bus_y $row_ux [expr {$vss_bus_y + $bus_width}]
 set x $row_lx
 foreach centre [lsort -integer [dict get $stubs VSS]] {
   set gap_lx [expr {$centre - $stub_width / 2 - $spacing}]
@@ -114,6 +140,18 @@ foreach net_name {VSS VDD} bottom [list $vss_bus_y $vdd_bus_y] {
     draw $net_name [expr {$centre - $stub_width / 2}] $bottom [expr {$centre + $stub_width / 2}] [expr {$cap_y + $bus_width}]
     draw $net_name [expr {$centre - $cap_length / 2}] $cap_y [expr {$centre + $cap_length / 2}] [expr {$cap_y + $bus_width}]
   }
+}
+
+# South straps down to feet in the strip, across the core grid's TopMetal1 there
+set foot_length [ord::microns_to_dbu 70.0]
+set foot_y [expr {[$core yMin] + [ord::microns_to_dbu 1.0]}]
+set foot_top [expr {$foot_y + [ord::microns_to_dbu 10.0]}]
+foreach pair $south_straps {
+  lassign $pair vdd_x vss_x
+  draw VDD [expr {$vdd_x - $strap_width / 2}] $foot_y [expr {$vdd_x + $strap_width / 2}] [expr {$vdd_bus_y + $bus_width}] 1
+  draw VDD [expr {$vdd_x + $strap_width / 2 - $foot_length}] $foot_y [expr {$vdd_x + $strap_width / 2}] $foot_top
+  draw VSS [expr {$vss_x - $strap_width / 2}] $foot_y [expr {$vss_x + $strap_width / 2}] [expr {$vss_bus_y + $bus_width}] 1
+  draw VSS [expr {$vss_x - $strap_width / 2}] $foot_y [expr {$vss_x - $strap_width / 2 + $foot_length}] $foot_top
 }
 
 # Band buses along the north edge, VSS outermost. The VDD taps reach the edge through
