@@ -3,7 +3,9 @@ Munnar-CDEC design review
 
 The plan was reviewed before design work began by working concrete cases through it and recomputing its
 budgets. Rows 1 to 10 are the faults found then. Rows 11 to 13 come from a second reading of the corrected
-plan, and each of them also held for the plan as it stood. The specification includes every fix. A row stays
+plan, and each of them also held for the plan as it stood. Rows 14 to 21 come from a review of the taller
+north band in the same way, by working cases through the changed floorplan and its power grid on the placed
+databases. Rows 15 to 18 held for the first floorplan as well. The specification includes every fix. A row stays
 planned until its test or run has passed on the current design. The status is that of the commit
 named in the README.
 
@@ -124,3 +126,63 @@ named in the README.
        and N outside 2 to 255 is refused.
      - ring_regs
      - passed on RTL (ring_regs, coef_refuse)
+   * - 14
+     - Global routing of the top did not converge. About 390 nets cross the middle of line buffers 1 and 2,
+       the router opens no track over a line buffer, and the 84 um strip below it had about 270 horizontal
+       tracks after the derates.
+     - high
+     - The band grows to 259.72 um and the strip to 140.94 um (about 510 tracks), and Metal3 keeps more
+       of its tracks at the top.
+     - the top's global route and detailed route
+     - global route without overflow (run record Top, taller band and global route)
+   * - 15
+     - Each 80 um TopMetal2 cap overlapped the next cap of the other net by 4.4 um, in 32 places, which
+       shorts VDD to VSS. The project's TM2.bR check merges TopMetal2 before it measures and cannot see it.
+     - high
+     - Caps of 60 um, each still across a full strap of its own net, at least 15.6 um from the other net's.
+     - LVS of the top, a spacing scan of the TopMetal2 boxes by net at the floorplan
+     - no two boxes of different nets closer than 5 um at the floorplan; LVS of the top planned
+   * - 16
+     - The rail of the last row under each line buffer lay in the buffer's grid halo and had no via to the
+       straps over 784 um, so 528 cells saw up to 74 mV and the rail carried 1.0 mA/um at peak.
+     - high
+     - Rows keep 4 um off the line buffers.
+     - row check at the floorplan, the top's IR run
+     - no row within 4 um of a line buffer at the floorplan; the top's IR run planned
+   * - 17
+     - The rail of the first band row lay in the TopMetal1 keep-out above the partitions and was fed only
+       at the channels, about 780 mV at peak in an estimate.
+     - high
+     - Rows keep 4 um off the partitions.
+     - row check at the floorplan, the top's IR run
+     - no row within 4 um of a partition at the floorplan; the top's IR run planned
+   * - 18
+     - The south strip had no supply path but the channels' rails, and the column port buffers under
+       partition 3 lost most of VDD in an estimate.
+     - high
+     - A pair of TopMetal2 straps down each partition's south spine, with feet across the TopMetal1 in the
+       strip.
+     - the top's IR run
+     - straps and feet drawn with their TopVia2 at the floorplan; the top's IR run planned
+   * - 19
+     - During the hold repair of a global route the router dropped the trunk rule from two trunk nets with a
+       warning only.
+     - medium
+     - The trunk check reads the final database and fails on a trunk net below twice the default width and
+       spacing.
+     - check-trunk on the final database
+     - planned
+   * - 20
+     - The plan's figures for the band (height sum, cell share, the power grid's description) were those of
+       the first floorplan.
+     - low
+     - Figures and the grid's description brought to the built floorplan.
+     - this specification
+     - fixed in the specification
+   * - 21
+     - 17 of the 105 west pins sat beside partition 0 rather than beside the band.
+     - low
+     - West pins between 545 and 785 um.
+     - the floorplan check (pin sides)
+     - fixed at the floorplan
+

@@ -1,7 +1,7 @@
 Munnar-CDEC integration notes
 =============================
 
-Munnar-CDEC is a hard block of about 6,870 by 750 um that sits along the sensor's column array. It takes
+Munnar-CDEC is a hard block of 6,870 by 797.58 um that sits along the sensor's column array. It takes
 the bitstreams of 4,096 column modulators on its south edge and sends one corrected 16-bit value per column
 and row on a 64-bit AXI4-Stream at its north edge. It is configured and loaded over a byte-wide register
 ring on its west edge. The block contains four hardened partitions (``cdec_part``) inside the top

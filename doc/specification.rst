@@ -469,7 +469,7 @@ spine. On Metal2 and Metal4 at two tracks (0.96 um) the north pins need about 68
 Top outline
 ~~~~~~~~~~~
 
-The top is 6,870 by 740.88 um.
+The top is 6,870 by 797.58 um.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +481,13 @@ The top is 6,870 by 740.88 um.
      - R0, lower left at y = 20 um, stepping 1,719.84 um (a whole number of 0.48 um sites), so every
        channel is 29.84 um
    * - south strip
-     - y = 0 to 20 um, the ``col_*`` port buffers below each partition's south spine
+     - y = 0 to 20 um, the ``col_*`` port buffers below each partition's south spine. The rest of the
+       strip and the channels hold no cells and, at global route, no horizontal wires, since a net
+       that strays there returns to the band only through a channel
    * - logic strip
-     - y = 534 to about 618 um, result registers, write control, readout pipeline and broadcast registers
+     - y = 534.08 to 675.02 um, result registers, write control, readout pipeline and broadcast registers
    * - ``u_linebuf0`` to ``u_linebuf3``
-     - R0 (pins facing south), centred over partition p's spine, top edge on the core edge at 737.1 um
+     - R0 (pins facing south), centred over partition p's spine, top edge on the core edge at 793.8 um
    * - middle
      - between ``u_linebuf1`` and ``u_linebuf2`` (x = 2,967 to 3,903 um), sequencer, readout output stage,
        BIST controller, beside ``clk`` and ``m_axis_*``
@@ -493,13 +495,21 @@ The top is 6,870 by 740.88 um.
      - ring master, top register node, test ports
 
 The width is four partitions (6,760 um), three channels of 30 um and 10 um at either end. The height is the
-south strip (20 um), the partitions (514.08 um), the logic strip (about 84 um) and the line buffers
-(118.78 um). The partition centres are at 855, 2,575, 4,295 and 6,015 um, which puts the near partitions
-860 um from the middle and the far ones 2,580 um.
+south strip (20 um), the partitions (514.08 um), the logic strip (140.94 um), the line buffers
+(118.78 um) and the 3.78 um between the core and the die's north edge. The partition centres are at 855,
+2,575, 4,295 and 6,015 um, which puts the near partitions 860 um from the middle and the far ones 2,580 um.
 
-The logic strip is sized for wiring rather than cells. The top's 10,000 cells use about 16% of the band.
-Above partition 1 about 200 wires pass toward the middle (two buffers' read data, the broadcast, BIST and
-scan of partition 0), and 90 um of strip has about 214 tracks on each of Metal3 and Metal5.
+The logic strip is sized for wiring rather than cells. The top's cells use about 19% of the band after the
+clock tree. The global router gives no track over a line buffer: the macro blocks Metal1 to Metal4, and the
+router keeps Metal5 above it closed as well (with the buffers taken out of the database, its Metal5
+resources grew by the buffers' area, and with the Metal5 straps over them taken out they did not). Every
+horizontal wire past a line buffer therefore runs in the strip below it. Placed, about 390 nets cross the
+middle of line buffers 1 and 2: the buffer's own data and address, spread over its 784 um of pins, two
+buffers' read data toward the middle, the broadcast, BIST, and the scan of the partitions beyond. The first
+floorplan had a strip of 84 um, 200 tracks on each of Metal3 and Metal5 and about 270 after the router's
+derates, and its global routing did not converge (run record Top, clock tree and first global route). The
+strip of 140.94 um has 335 tracks a layer, about 510 after the derates (Metal3 0.3, Metal5 0.15), and routes
+without overflow (run record Top, taller band and global route).
 
 Pins
 ~~~~
@@ -521,7 +531,10 @@ Clock trunks
 The ``clk`` trunk runs along the logic strip from the pin to each partition's clock pin on its north spine
 and on to the partition's first buffer, at twice the default width and spacing. The ``ring_clk`` trunk does
 the same from the west edge. The ``clk`` tree is balanced so that the near partitions match the far ones,
-and it allows for the insertion delay inside each partition that the partition's timing views give.
+and it allows for the insertion delay inside each partition that the partition's timing views give. The
+tree builder balances the partitions on default wires, and the trunk rule then makes the far ones about
+0.23 ns early, so buffers on the trunk rule are put in series before each early clock pin until all four
+are within 0.08 ns.
 
 Power
 -----
@@ -530,9 +543,21 @@ Partitions route signals on Metal1 to Metal5, and so does the top. The partition
 horizontal Metal5 straps and vertical TopMetal1 straps. Over the memories the Metal5 straps cross the
 macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect to them with via arrays. The
 partition's supply pins are the north ends of its TopMetal1 straps, so the partition's IR run counts the
-drop down the straps. The top adds TopMetal2. Supply enters at six taps per rail on TopMetal2, spread along
-the north edge (about 1,145 um apart), feeds horizontal TopMetal2 buses over the partitions' north edges and
-reaches each partition's pins through TopVia2.
+drop down the straps.
+
+The top has Metal1 rails and vertical TopMetal1 straps (6 um every 50.4 um) in its rows, Metal5 straps over
+the line buffers, and TopMetal2. Supply enters at six taps per rail on the north edge (about 1,140 um
+apart) into two 30 um TopMetal2 buses along that edge, which feed the band's TopMetal1 straps. Over the
+partitions' north edges two 10 um TopMetal2 pin buses sit on the partitions' supply pins, with TopVia2 on
+every crossing. Stubs rise from the pin buses into the band, one on every fourth partition strap of each
+net, and end in 60 um caps across the band's TopMetal1, so the current from the taps runs down about 175 um
+(VDD) and 210 um (VSS) of TopMetal1 and through the stubs into the pin buses. A VSS stub passes the VDD pin
+bus through a gap. The south strip, which holds the column port buffers, is fed by a pair of 10 um
+TopMetal2 straps down each partition's south spine, each ending in a 70 um foot across the TopMetal1 in the
+strip. The partition leaves TopMetal2 free, and the VSS pin bus has a gap where the VDD strap passes.
+
+The top's rows keep 4 um off the partitions and the line buffers. Closer, a row's rail lies in the band
+grid's keep-out above a partition or in a line buffer's grid halo, and gets no via to the straps.
 
 On TopMetal2, two lines must be 5 um apart where either is wider than 5 um and they run side by side for
 more than 50 um (the kit's TM2.bR). The table looks up the wider line, so this applies between a wide bus
@@ -573,9 +598,11 @@ As a first size for the grid, a partition draws about 51 mA per rail at peak (30
 30 mW of logic). Fed from the north end, TopMetal1 (0.021 ohm per square) over the 514 um height needs at
 least about 60 um of strap width per rail to keep the strap part of the drop near half of the partition's
 9.6 mV. The grid has 6 um straps every 50.4 um, about 200 um per rail, which leaves most of the budget for
-the Metal5 straps, the vias and the rails. At the top, six taps of about 42 mA each feeding buses of about
-20 um per rail keep the bus part near half of the top's share. These widths assume an even load and are
-checked by the IR runs.
+the Metal5 straps, the vias and the rails. At the top, the partitions' current (about 200 mA per rail at peak) runs from the north buses down the
+band's TopMetal1 straps to the caps. About 70 straps of each net reach the caps, the rest end at the line
+buffers, and each is about 175 um (VDD) or 210 um (VSS) long, 29 to 35 squares or 0.6 to 0.7 ohm. Shared
+evenly that is about 3 mA and 2 mV a strap, and the 30 um buses, the stubs and the pin buses add well under
+as much again, within the top's 9.6 mV. These widths assume an even load and are checked by the IR runs.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
