@@ -23,7 +23,7 @@ reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 slow_libs = $(SLOW_CELLS) $(foreach m,$(1),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: place part-synth part-floorplan part-place part-picture part-timing part-check part-hold \
-	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-timing top-check top-cts top-grt top-route top-final top-cts-timing \
+	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-final-timing top-cts-timing \
 	clean-part clean-top
 
 place: part-place top-place
@@ -219,6 +219,9 @@ $(TOP_PLACED):
 top-picture: $(TOP_PLACED)
 	$(call picture,cdec_top,$(call results,cdec_top)/3_place.odb,$(BUILD)/cdec_top/place.png,$(SRAM)/lef/$(TOP_MACROS).lef $(PART_VIEWS)/cdec_part.lef)
 
+top-final-picture:
+	$(call picture,cdec_top,$(call results,cdec_top)/6_final.odb,$(BUILD)/cdec_top/final.png,$(SRAM)/lef/$(TOP_MACROS).lef $(PART_VIEWS)/cdec_part.lef)
+
 top-timing: $(TOP_PLACED)
 	for mode in func mbist shift; do \
 	  SIGNOFF_MODE=$$mode ODB=$(call results,cdec_top)/3_place.odb SDC=$(TOP_SDC) \
@@ -248,6 +251,47 @@ top-route:
 TOP_FILL ?= do-6_1_fill
 top-final:
 	$(call orfs,cdec_top) $(TOP_FILL) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Routed timing of the top at both corners in every mode, $(1) database, $(2) parasitics, $(3) folder
+define top_routed_timing
+mkdir -p $(3)/slow $(3)/fast
+for corner in slow fast; do for mode in func mbist shift; do \
+  SIGNOFF_MODE=$$mode CLOCK_TREE_BUILT=1 ODB=$(1) SPEF=$(2) SDC=$(TOP_SDC) OUT=$(3)/$$corner \
+    LIBS="$$(if [ $$corner = slow ]; then echo '$(call corner_libs,slow,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_slow.lib'; \
+      else echo '$(call corner_libs,fast,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_fast.lib'; fi)" \
+    openroad -no_init -exit $(ROOT)/flow/lib/timing.tcl > $(3)/$$corner/timing_$$mode.log 2>&1 \
+    || { tail -20 $(3)/$$corner/timing_$$mode.log; exit 1; }; \
+  echo "corner $$corner"; cat $(3)/$$corner/timing_summary_$$mode.txt; \
+done; done
+endef
+
+# The routed database's parasitics, which the ECO reads too
+top-route-timing:
+	ODB=$(call results,cdec_top)/5_route.odb SPEF=$(call results,cdec_top)/eco_before.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -no_init -exit $(ROOT)/flow/lib/extract.tcl > $(BUILD)/cdec_top/eco_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/cdec_top/eco_extract.log; exit 1; }
+	$(call top_routed_timing,$(call results,cdec_top)/5_route.odb,$(call results,cdec_top)/eco_before.spef,$(BUILD)/cdec_top/routed)
+
+# ECO on the routed top, written as the flow's 6_1_fill.odb; top-route-timing writes its parasitics.
+# The hold margin covers the final extraction, which put a rerouted line-buffer input 0.17 ns
+# below the ECO's own estimate. A second round from the ECO's output did not route.
+TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' $(ROOT)/flow/cdec_top/config.mk)
+
+top-eco:
+	@test -f $(call results,cdec_top)/eco_before.spef || { echo "top-eco: run top-route-timing first"; exit 1; }
+	THREADS=8 RESULTS=$(call results,cdec_top) REPORTS=$(call reports,cdec_top) HOLD_MARGIN=0.15 \
+	  ECO_ODB=$(call results,cdec_top)/5_route.odb ECO_SPEF=$(call results,cdec_top)/eco_before.spef \
+	  ECO_STEPS="clock balance" \
+	  SLOW_LIBS="$(call corner_libs,slow,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_slow.lib" \
+	  FAST_LIBS="$(call corner_libs,fast,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_fast.lib" \
+	  FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  openroad -no_init -exit $(ROOT)/flow/cdec_top/eco.tcl > $(BUILD)/cdec_top/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/cdec_top/eco.log; exit 1; }
+	grep "^eco:\|ANT-000\|^worst slack" $(BUILD)/cdec_top/eco.log
+
+top-final-timing:
+	$(call top_routed_timing,$(call results,cdec_top)/6_final.odb,$(call results,cdec_top)/6_final.spef,$(BUILD)/cdec_top/final)
 
 top-cts-timing:
 	mkdir -p $(BUILD)/cdec_top/cts

@@ -38,7 +38,9 @@ signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-cts
 	$(MAKE) --no-print-directory top-grt
 	$(MAKE) --no-print-directory top-route
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-route-timing
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-final TOP_FILL=
 
 signoff-top:
 	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS)

@@ -68,13 +68,54 @@ load_ff = 10
 name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "mbist_en", "test_mode", "scan_en"]
 driver = "sg13g2_buf_4"
 
+# The partitions take both raw resets and release them through their own synchronizers,
+# which their own level's crossings check judges.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "raw resets into the partitions, each released there through its own synchronizer in each clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous resets, each released through its own synchronizer in each clock"
 
+# Ring node handshake, ring_clk to clk and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "static level from the tester, taken through a two-flop synchronizer"
+from = ["u_ring_node.u_handshake.req_toggle", "u_ring_node.u_handshake.ack_toggle"]
+reason = "request and acknowledge toggles, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.held_request"]
+to = ["u_ring_node.u_handshake.core_request"]
+reason = "request word held from the toggle until its acknowledge, taken on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.held_response"]
+reason = "response word held from core_done until the next request, read after the synchronized acknowledge"
+
+# Scan inputs of the partitions' chains that begin on ring_clk flops
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func", "mbist"]
+reason = "scan data, shifted only in shift mode, where the clocks are in phase; scan_en holds the partitions' scan muxes off in func and mbist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain passes from the ring_clk flops to the clk flops"

@@ -23,8 +23,8 @@ export SDC_FILE = $(TOP_SDC)
 # Floorplan: four partitions of 1690 x 514.08 um, 29.84 um apart and 20 um above the south
 # edge, under a 259.72 um band for the line buffers and the top's logic. The band was 206.8 um
 # until global routing showed that the strip between the partitions and the line buffers,
-# 84 um there, carries every horizontal wire past a line buffer: the router gives no track
-# over a line buffer, and about 390 nets cross each one (run record top_cts_1). The strip is
+# 84 um there, carries every horizontal wire past a line buffer. The router gives no track
+# over a line buffer, and about 390 nets cross the middle of buffers 1 and 2. The strip is
 # now 140.94 um.
 export DIE_AREA = 0 0 6870.0 797.58
 export CORE_AREA = 9.6 3.78 6860.16 793.8

@@ -1,0 +1,255 @@
+# ECO on the routed top: setup and hold from the routed parasitics, then incremental routing
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# Parasitics extracted in a session of their own, since extract_parasitics drops the
+# router's patches from the wires that the ECO keeps
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+# Each net's pins and their places, to find the wires that the edits spoil
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock nets over the fanout limit or with slow edges
+# The tree builder gave the ring_clk register root 32 loads, over the kit's limit of 8, and
+# left a few leaves whose sinks spread over 1.3 mm with 0.2 ns edges at the typical corner,
+# against the specification's 0.15 ns (about 0.2 ns at the slow corner, so 0.16 ns here).
+# The loads of such a net are split by place, nearest together, between buffers of the
+# driver's own size, so every sink gains the same stage. Trunk nets are left alone.
+proc split_loads {net_name driver_master count prefix} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {int(ceil([llength $loads] / double($count)))}]
+  set index 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x_sum 0
+    set y_sum 0
+    foreach load $group {
+      incr x_sum [lindex $load 0]
+      incr y_sum [lindex $load 1]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x_sum / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$y_sum / [llength $group]}]]]
+    insert_buffer -buffer_cell $driver_master -net $net_name \
+      -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location $location \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr index
+  }
+}
+
+if {"clock" in $::env(ECO_STEPS)} {
+  set split 0
+  set slow_edges 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set master [[$inst getMaster] getName]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    if {[llength $loads] > 8} {
+      split_loads [$net getName] $master [expr {int(ceil([llength $loads] / 8.0))}] clock_split_$split
+      incr split
+    } elseif {$worst > 0.16} {
+      split_loads [$net getName] $master 2 clock_split_$split
+      incr split
+      incr slow_edges
+    }
+  }
+  puts "eco: $split clock nets split, $slow_edges of them for slow edges"
+}
+
+# Partitions against the top's registers
+# The trunk rule's wide wires make the partitions' clock pins 0.3 to 0.6 ns earlier once
+# extracted than the tree builder and the placement estimate had them, while the top's
+# registers stay near 4 ns at the slow corner. A partition's own flops sit its view's
+# insertion delay behind its pin, so each pin gets buffers on the trunk rule until pin plus
+# insertion meets the registers' mean arrival, within 0.05 ns.
+proc insertion {lib_file pin_name} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin_name\")" $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $text $start]
+    regexp -start $at {values\("([0-9.]+)"\)} $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-9}]
+}
+
+proc slow_arrival {pin_name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [dict get [lindex [dict values $times] 0] slow]
+}
+
+if {"balance" in $::env(ECO_STEPS)} {
+  set part_lib [lsearch -inline $::env(SLOW_LIBS) *cdec_part_slow.lib]
+  set partition_names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cdec_part"} {
+      lappend partition_names [$inst getName]
+    }
+  }
+  foreach clock_pin {clk} {
+    set delay [insertion $part_lib $clock_pin]
+    set registers [dict get [::clock_arrival::latencies {cdec_part RM_IHPSG13_1P_256x64_c2_bm_bist}] $clock_pin]
+    set sum 0.0
+    dict for {pin corners} $registers {
+      set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    set target [expr {$sum / [dict size $registers] - $delay}]
+    set added {}
+    for {set round 0} {$round < 16} {incr round} {
+      sta::worst_slack_cmd max
+      set early {}
+      foreach part $partition_names {
+        if {[slow_arrival $part/$clock_pin] < $target - 0.05e-9} {
+          lappend early $part
+        }
+      }
+      if {[llength $early] == 0} {
+        break
+      }
+      foreach part $early {
+        set box [[$block findInst $part] getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMax]]]
+        set pin [get_pins $part/$clock_pin]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+          -location $location -buffer_name eco_trunk_${part}_${clock_pin}_$round -net_name eco_trunk_net_${part}_${clock_pin}_$round
+        assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $pin]]
+        dict incr added $part
+      }
+    }
+    puts [format "eco: %s registers at %.3f ns, partition pins aimed at %.3f ns, buffers %s" $clock_pin \
+      [expr {($target + $delay) * 1e9}] [expr {$target * 1e9}] $added]
+    foreach part $partition_names {
+      puts [format "eco: %s/%s at %.3f ns" $part $clock_pin [expr {[slow_arrival $part/$clock_pin] * 1e9}]]
+    }
+  }
+}
+
+# Setup from the routed parasitics
+# The band's long nets load their drivers far more once extracted than at global route: a
+# nor2b_1 620 um from its loads reached 2.0 ns of slew, and func missed by 1.0 ns on 47
+# endpoints at the slow corner. Slew and load come first, then setup.
+source $::env(PROJECT_ROOT)/flow/lib/resize.tcl
+report_worst_slack -max -digits 3
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+report_worst_slack -max -digits 3
+
+# Hold
+# In func mode only: read_sdc adds to the constraints in force, so another mode's exceptions
+# cannot be swapped in within one session. The worst hold paths of the routed top are the
+# same in every mode (the line buffers' inputs), and the final timing and sign-off judge all.
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Routed cells stay where they are while the new and resized ones find legal places, so that
+# only their nets need new wires.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [dict get $placed $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  write_db $results/eco_failed.odb
+  error $message
+}
+global_connect
+
+# Wires of the nets whose pins changed or moved
+set spoiled 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr spoiled
+  }
+}
+puts "eco: $spoiled nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas on the new wires, as in the flow's routing stage
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+write_db $results/6_1_fill.odb
