@@ -9,8 +9,10 @@ identical hardened partitions (``cdec_part``, instances ``u_part0`` to ``u_part3
 columns.
 
 What is seen at the ports and in the registers is given in the interface specification. This document
-explains how the design produces it and how it is placed, clocked and powered. RTL freeze has not been
-declared yet. Until it is, the outlines, cell counts and power figures below are estimates.
+explains how the design produces it and how it is placed, clocked and powered. RTL freeze is declared
+at commit 5dff213: the RTL as it stands there is the RTL of both levels' layouts. After it, an RTL change
+needs a reason from a report, a review or a failing test, and the reason is recorded with the change. The
+power figures below are estimates until the sign-off power runs, whose results the README gives.
 
 Conversion
 ----------
@@ -712,5 +714,8 @@ for the 1.7 mm hop between them and the ``ring_clk`` skew from one partition to 
 Cells
 -----
 
-We estimate 15,000 cells per partition and 10,000 at the top as placed, about 70,000 in all. The hold
-cells are counted in these figures. The estimates are replaced by synthesized counts at RTL freeze.
+We planned 15,000 cells per partition and 10,000 at the top as placed, about 70,000 in all, hold cells
+included. At RTL freeze the partition synthesizes to 14,899 cells and is 17,392 routed, and the top
+synthesizes to 6,535 cells (the partitions as black boxes), 9,083 placed and about 11,700 routed with its
+clock tree and hold cells, about 81,000 in all. The top's growth over the plan is the hold cells at the
+line buffers' and partitions' inputs (about 1,150) and the repeaters of the band's long wires.

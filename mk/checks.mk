@@ -1,4 +1,4 @@
-# The project's own simulation checks: scan shift, X after reset, partition latency, BIST on netlists
+# The project's own simulation checks: scan shift, X after reset, partition latency, BIST on netlists, random start states
 
 FLOW_RESULTS = $(ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 CHECKS_OUT := $(ROOT)/build/checks
@@ -10,13 +10,16 @@ XPROP_RTL ?= $(ROOT)/rtl
 LATENCY_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
 BIST_TOP_NETLIST ?= $(ROOT)/build/flow/cdec_top/synth/cdec_top.v
 BIST_PART_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
+RANDOM_START_SEEDS ?= 1-40
+RANDOM_START_TESTS ?= bist_busy workload
 
 .PHONY: check-all check-faults check-scan check-scan-fault check-xprop check-xprop-fault \
-	check-latency check-latency-fault check-bist-netlist check-bist-netlist-fault
+	check-latency check-latency-fault check-bist-netlist check-bist-netlist-fault check-random-start \
+	check-random-start-fault
 
-check-all: check-scan check-xprop check-latency check-bist-netlist
+check-all: check-scan check-xprop check-latency check-bist-netlist check-random-start
 
-check-faults: check-scan-fault check-xprop-fault check-latency-fault check-bist-netlist-fault
+check-faults: check-scan-fault check-xprop-fault check-latency-fault check-bist-netlist-fault check-random-start-fault
 
 check-scan:
 	$(ROOT)/checks/scan/run.sh $(SCAN_PART_ODB) $(SCAN_TOP_ODB) $(CHECKS_OUT)/scan
@@ -44,3 +47,16 @@ check-bist-netlist:
 
 check-bist-netlist-fault:
 	$(ROOT)/checks/bist/fault.sh $(BIST_TOP_NETLIST) $(BIST_PART_NETLIST) $(CHECKS_OUT)/bist_fault
+
+# RTL bench from random starts, judged with a falling edge on every synchronized reset (seed 2 always runs)
+check-random-start:
+	$(ROOT)/checks/random_start/run.sh --seeds $(RANDOM_START_SEEDS) --tests "$(RANDOM_START_TESTS)" --jobs 8 \
+	  $(CHECKS_OUT)/random_start
+
+# Judged without the edge, the bench fails from starts 30 and 40, and a run cut by its time limit is no pass
+check-random-start-fault:
+	$(ROOT)/checks/physical/expect.sh random-start-plain fail "plain bench:.* bist_busy:30 .*bist_busy:40$$" -- \
+	  $(ROOT)/checks/random_start/run.sh --plain --seeds 28-40 --tests bist_busy --jobs 8 $(CHECKS_OUT)/random_start/fault_plain
+	$(ROOT)/checks/physical/expect.sh random-start-time-out fail "plain:bist_busy:1 \(time-out after 0.05 s\)" -- \
+	  $(ROOT)/checks/random_start/run.sh --plain --seeds 1 --tests bist_busy --limit 0.05 --jobs 8 \
+	  $(CHECKS_OUT)/random_start/fault_time_out

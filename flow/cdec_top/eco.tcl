@@ -51,7 +51,8 @@ global_route -start_incremental
 # left a few leaves whose sinks spread over 1.3 mm with 0.2 ns edges at the typical corner,
 # against the specification's 0.15 ns (about 0.2 ns at the slow corner, so 0.16 ns here).
 # The loads of such a net are split by place, nearest together, between buffers of the
-# driver's own size, so every sink gains the same stage. Trunk nets are left alone.
+# driver's own size, so every sink gains the same stage. A trunk net is split only for its
+# fanout, and its new nets take the trunk rule.
 proc split_loads {net_name driver_master count prefix} {
   set net [[ord::get_db_block] findNet $net_name]
   set loads {}
@@ -77,6 +78,9 @@ proc split_loads {net_name driver_master count prefix} {
     insert_buffer -buffer_cell $driver_master -net $net_name \
       -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location $location \
       -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects [get_pins [lindex $group 0 2]]]]
+    }
     incr index
   }
 }
@@ -96,13 +100,10 @@ if {"clock" in $::env(ECO_STEPS)} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     set master [[$inst getMaster] getName]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
     if {[llength $loads] > 8} {
       split_loads [$net getName] $master [expr {int(ceil([llength $loads] / 8.0))}] clock_split_$split
       incr split
-    } elseif {$worst > 0.16} {
+    } elseif {$worst > 0.16 && [$net getNonDefaultRule] eq "NULL"} {
       split_loads [$net getName] $master 2 clock_split_$split
       incr split
       incr slow_edges
@@ -185,11 +186,12 @@ if {"balance" in $::env(ECO_STEPS)} {
 # Setup from the routed parasitics
 # The band's long nets load their drivers far more once extracted than at global route: a
 # nor2b_1 620 um from its loads reached 2.0 ns of slew, and func missed by 1.0 ns on 47
-# endpoints at the slow corner. Slew and load come first, then setup.
+# endpoints at the slow corner. Slew and load come first, then setup, with a margin for
+# sign-off's slow extraction, which takes the capacitance 12% up.
 source $::env(PROJECT_ROOT)/flow/lib/resize.tcl
 report_worst_slack -max -digits 3
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 
 # Hold
@@ -231,6 +233,14 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    incr spoiled
+  }
+}
+# The clock trunks are routed afresh. Left in place, the incremental detailed route reworked
+# them around the new cells and left 16 of them partly unconnected (RCX-0114 on ring_clk).
+foreach net [$block getNets] {
+  if {([$net getNonDefaultRule] ne "NULL" || [$net getName] in {clk ring_clk}) && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr spoiled
   }
 }
