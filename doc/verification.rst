@@ -293,6 +293,17 @@ Silicon clears such a flip-flop through its reset pin with no clock. We met this
   cannot happen in silicon with a reset of the specified length. It can still appear in the top's gate-level
   simulation, which builds the partitions from RTL, at a start that draws the same values.
 
+It did appear there. Sign-off's ``gatesim`` of the top fails from its start 2 on both the synthesized and
+the final netlist: in every test row 0 of partition 3 is wrong (columns 3072 to 3087) and the later rows
+are right, the signature of the third case. The start values were not traced in that run. Since the
+simulator that the command uses applies an asynchronous clear only on its edge, the item stands in
+``signoff/pending`` as a tool row, and ``check-random-start`` stands in for it on RTL. That check runs the
+bench from starts 1 to 40 and start 2 (``bist_busy`` and ``workload``) with a bench-only bind that holds
+every reset synchronizer's output high for 0.5 ns and then releases it, which gives the reset net the edge
+that the clear level acts through in silicon. All 80 runs pass with the bind. Without it, starts 30, 34 and
+40 fail, and its fault target expects exactly that. Note that the RTL draws other start values than the
+top's netlist, so start 2 passes on RTL either way, and the check does not reproduce the netlist case.
+
 Project scripts
 ---------------
 
@@ -331,6 +342,11 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - BIST through the top's ports on the top's netlist with the partitions' netlists, all 20 macros pass,
        then one forced fail through ``MBIST_INJECT``.
      - passes, synthesized netlists; final planned
+   * - random start
+     - ``check-random-start``
+     - RTL bench from 41 random starts, two tests, with every synchronized reset given its falling edge;
+       each run must pass. Stands in for the top's ``gatesim`` (see Random start states).
+     - passes, RTL (80 of 80 runs, 64 s)
    * - floorplan and scan
      - ``ci-floorplan``
      - Macro rows and orientation, spines, pin sides, utilization, keep-out, supply layers, eight chains

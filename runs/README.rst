@@ -20,4 +20,11 @@ top, second            placement    -0.081      -0.081        -0.70      not rou
 part, routed           final        +0.432      0             +0.034     0            0         52.4%        part_signoff_1.rst
 part, after ECO        sign-off     +0.323      0             +0.011     0            0         53.3%        part_signoff_2.rst
 top, third             clock tree   -0.242      -0.242        +0.056     no converge  not run   .            top_cts_1.rst
+top, taller band A     clock tree   -1.103      .             +0.049     .            not run   .            top_route_1.rst
+top, band, 0.5 mm B    global rte   -0.266      .             -0.366     0            not run   .            top_route_1.rst
+top, band, 1 mm C      global rte   -4.147      -216.2        -0.637     0 (detours)  not run   .            top_route_1.rst
+top, keep-outs D       global rte   +0.084      0             +0.052     0            not run   .            top_route_1.rst
+top, clocks bal. E     global rte   +0.052      0             -0.071     0            not run   .            top_route_1.rst
+top E, routed          routed       -1.011      -21.99        -0.221     0            0         .            top_signoff_1.rst
+top E, after ECO       final        +0.139      0             +0.057     0            0         .            top_signoff_1.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================

@@ -50,23 +50,14 @@ global_route -start_incremental
 # The tree builder gave the ring_clk register root 32 loads, over the kit's limit of 8, and
 # left a few leaves whose sinks spread over 1.3 mm with 0.2 ns edges at the typical corner,
 # against the specification's 0.15 ns (about 0.2 ns at the slow corner, so 0.16 ns here).
-# The loads of such a net are split by place, nearest together, between buffers of the
-# driver's own size, so every sink gains the same stage. A trunk net is split only for its
-# fanout, and its new nets take the trunk rule.
-proc split_loads {net_name driver_master count prefix} {
+# The loads of such a net are split by place, each group behind a buffer of the driver's own
+# size, so every sink gains the same stage: in even groups of up to eight for the fanout, and
+# in groups within 300 um for slow edges. A trunk net is split only for its fanout, and its
+# new nets take the trunk rule.
+proc split_loads {net_name driver_master groups prefix} {
   set net [[ord::get_db_block] findNet $net_name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set size [expr {int(ceil([llength $loads] / double($count)))}]
   set index 0
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
+  foreach group $groups {
     set x_sum 0
     set y_sum 0
     foreach load $group {
@@ -85,26 +76,61 @@ proc split_loads {net_name driver_master count prefix} {
   }
 }
 
+# Loads in even groups of at most 8, in order of place
+proc fanout_groups {loads} {
+  set loads [lsort -integer -index 0 $loads]
+  set size [expr {int(ceil([llength $loads] / ceil([llength $loads] / 8.0)))}]
+  set groups {}
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    lappend groups [lrange $loads $first [expr {$first + $size - 1}]]
+  }
+  return $groups
+}
+
+# Loads in groups of at most 8, each within 300 um, in order of place
+proc load_groups {loads} {
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $loads] {
+    if {[llength $group] == 8 || ([llength $group] > 0 && [lindex $load 0] - [lindex $group 0 0] > 300000)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  return [concat $groups [list $group]]
+}
+
 if {"clock" in $::env(ECO_STEPS)} {
   set split 0
   set slow_edges 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads {}
     set worst 0.0
-    foreach iterm $loads {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $name]
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+      }
     }
     set master [[$inst getMaster] getName]
     if {[llength $loads] > 8} {
-      split_loads [$net getName] $master [expr {int(ceil([llength $loads] / 8.0))}] clock_split_$split
+      split_loads [$net getName] $master [fanout_groups $loads] clock_split_$split
       incr split
-    } elseif {$worst > 0.16 && [$net getNonDefaultRule] eq "NULL"} {
-      split_loads [$net getName] $master 2 clock_split_$split
+    } elseif {$worst > 0.16 && [$net getNonDefaultRule] eq "NULL" && [llength $loads] > 1} {
+      set groups [load_groups $loads]
+      if {[llength $groups] == 1} {
+        set half [expr {[llength $loads] / 2}]
+        set sorted [lindex $groups 0]
+        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+      }
+      split_loads [$net getName] $master $groups clock_split_$split
       incr split
       incr slow_edges
     }
@@ -201,6 +227,9 @@ report_worst_slack -max -digits 3
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# Setup again, since the hold cells take from it
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -255,6 +284,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $::env(REPORTS)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/eco_antennas.log
+
+# Supply vias as the floorplan now places them, which mends a database built before
+source $::env(PROJECT_ROOT)/flow/cdec_top/supply_vias.tcl
 
 filler_placement $::env(FILL_CELLS)
 foreach inst $held {

@@ -194,50 +194,29 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# TopVia2 arrays wherever a TopMetal2 box crosses TopMetal1 of its own net
-set pitch [ord::microns_to_dbu 1.96]
-set inset [ord::microns_to_dbu 0.95]
-set via_count {VDD 0 VSS 0}
-set pin_vias {VDD 0 VSS 0}
+# TopVia2, and every TopMetal2 box that is more than a join reaches TopMetal1 through one
+source $::env(PROJECT_ROOT)/flow/cdec_top/supply_vias.tcl
 set lonely {}
 foreach upper $::tm2_boxes {
   lassign $upper net_name ux1 uy1 ux2 uy2 wire joins_only
-  set placed 0
-  foreach lower $tm1_boxes {
-    lassign $lower lower_net lx1 ly1 lx2 ly2
-    if {$lower_net ne $net_name} {
-      continue
-    }
-    set x1 [expr {max($ux1, $lx1) + $inset}]
-    set y1 [expr {max($uy1, $ly1) + $inset}]
-    set x2 [expr {min($ux2, $lx2) - $inset}]
-    set y2 [expr {min($uy2, $ly2) - $inset}]
-    if {$x2 < $x1 || $y2 < $y1} {
-      continue
-    }
-    set columns [expr {($x2 - $x1) / $pitch + 1}]
-    set rows [expr {($y2 - $y1) / $pitch + 1}]
-    set start_x [expr {($x1 + $x2 - ($columns - 1) * $pitch) / 2}]
-    set start_y [expr {($y1 + $y2 - ($rows - 1) * $pitch) / 2}]
-    for {set i 0} {$i < $columns} {incr i} {
-      for {set j 0} {$j < $rows} {incr j} {
-        odb::dbSBox_create $wire $cut [snap [expr {$start_x + $i * $pitch}]] [snap [expr {$start_y + $j * $pitch}]] STRIPE
-      }
-    }
-    incr placed [expr {$columns * $rows}]
-    if {$ly2 == $pin_uy && $ly1 == $pin_ly} {
-      dict incr pin_vias $net_name [expr {$columns * $rows}]
+  if {$joins_only} {
+    continue
+  }
+  set found 0
+  foreach site [dict get $::via_sites $net_name] {
+    lassign [split $site ,] x y
+    if {$x >= $ux1 && $x <= $ux2 && $y >= $uy1 && $y <= $uy2} {
+      set found 1
+      break
     }
   }
-  if {$placed == 0 && !$joins_only} {
+  if {!$found} {
     lappend lonely [format "%s %.2f %.2f %.2f %.2f" $net_name {*}[lmap v [list $ux1 $uy1 $ux2 $uy2] {ord::dbu_to_microns $v}]]
   }
-  dict incr via_count $net_name $placed
 }
 if {[llength $lonely] > 0} {
   utl::error FLW 23 "[llength $lonely] TopMetal2 boxes have no TopVia2: [join [lrange $lonely 0 3] {, }]"
 }
 foreach net_name {VDD VSS} {
-  puts [format "%s: %d TopVia2, %d of them on partition pins, %d stubs, 6 taps" $net_name \
-    [dict get $via_count $net_name] [dict get $pin_vias $net_name] [llength [dict get $stubs $net_name]]]
+  puts [format "%s: %d stubs, 6 taps" $net_name [llength [dict get $stubs $net_name]]]
 }
