@@ -54,8 +54,13 @@ global_route -start_incremental
 # size, so every sink gains the same stage: in even groups of up to eight for the fanout, and
 # in groups within 300 um for slow edges. A trunk net is split only for its fanout, and its
 # new nets take the trunk rule.
+# Each group of a clock net's loads moves to a new net behind a new buffer of the driver's
+# size. insert_buffer does not take a register's clock pin as a load, so the cells and nets
+# are made in the database.
 proc split_loads {net_name driver_master groups prefix} {
-  set net [[ord::get_db_block] findNet $net_name]
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $driver_master]
   set index 0
   foreach group $groups {
     set x_sum 0
@@ -64,14 +69,23 @@ proc split_loads {net_name driver_master groups prefix} {
       incr x_sum [lindex $load 0]
       incr y_sum [lindex $load 1]
     }
-    set location [list [ord::dbu_to_microns [expr {$x_sum / [llength $group]}]] \
-      [ord::dbu_to_microns [expr {$y_sum / [llength $group]}]]]
-    insert_buffer -buffer_cell $driver_master -net $net_name \
-      -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location $location \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set branch [odb::dbNet_create $block ${prefix}_net_$index]
+    $branch setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} {
-      assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects [get_pins [lindex $group 0 2]]]]
+      $branch setNonDefaultRule [$net getNonDefaultRule]
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      set pin [lindex $load 2]
+      set slash [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $buffer setPlacementStatus PLACED
     incr index
   }
 }
@@ -112,7 +126,7 @@ if {"clock" in $::env(ECO_STEPS)} {
     set loads {}
     set worst 0.0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm getIoType] eq "INPUT"} {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         lassign [[$iterm getInst] getLocation] x y
         lappend loads [list $x $y $name]
@@ -120,6 +134,9 @@ if {"clock" in $::env(ECO_STEPS)} {
       }
     }
     set master [[$inst getMaster] getName]
+    if {$worst > 0.16 || [llength $loads] > 8} {
+      puts [format "eco: clock net %s, %d loads, %.3f ns at the slow corner" [$net getName] [llength $loads] $worst]
+    }
     if {[llength $loads] > 8} {
       split_loads [$net getName] $master [fanout_groups $loads] clock_split_$split
       incr split
@@ -212,10 +229,12 @@ if {"balance" in $::env(ECO_STEPS)} {
 # Setup from the routed parasitics
 # The band's long nets load their drivers far more once extracted than at global route: a
 # nor2b_1 620 um from its loads reached 2.0 ns of slew, and func missed by 1.0 ns on 47
-# endpoints at the slow corner. Slew and load come first, then setup, with a margin for
-# sign-off's slow extraction, which takes the capacitance 12% up.
+# endpoints at the slow corner. Slew and load come first, held to 1 ns of slew for this
+# repair so that no weak gate drives a long wire, then setup, with a margin for sign-off's
+# slow extraction, which takes the capacitance 12% up.
 source $::env(PROJECT_ROOT)/flow/lib/resize.tcl
 report_worst_slack -max -digits 3
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
@@ -237,7 +256,14 @@ report_worst_slack -min -digits 3
 # only their nets need new wires.
 set held {}
 foreach inst [$block getInsts] {
+  # A resized cell that a script had placed, such as a read capture flop on a line buffer's pin
+  # edge, may move too, or it would overlap its neighbour.
   set name [$inst getName]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} && [dict exists $placed $name]
+      && [dict get $placed $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
       && [dict get $placed $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED

@@ -1,4 +1,5 @@
-# Supply vias of the top: TopVia2 on one grid for the whole die, and no TopVia1 array on another
+# Supply vias of the top: TopVia2 arrays that keep their pitch where they meet, and no TopVia1
+# array on another
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set tm1 [$tech findLayer TopMetal1]
@@ -6,6 +7,7 @@ set tm2 [$tech findLayer TopMetal2]
 set cut [$tech findVia TopVia2EWNS]
 set pitch [ord::microns_to_dbu 1.96]
 set inset [ord::microns_to_dbu 0.95]
+set ::grid [$tech getManufacturingGrid]
 
 proc via_of {box} {
   set via [$box getBlockVia]
@@ -64,10 +66,32 @@ foreach net_name {VDD VSS} {
 puts "supply vias: $removed TopVia1 arrays over another removed"
 
 # TopVia2
-# Each cut sits on a grid of 1.96 um common to the whole die, wherever a TopMetal2 shape of a
-# net crosses a TopMetal1 shape or partition pin of the same net, at least 0.95 um inside both.
-# Arrays placed box by box were centred on each crossing, and where two TopMetal2 boxes overlap
-# (a bus and its tap, a stub and its cap) their cuts landed a few nanometres apart (TV2.a, TV2.b).
+# An array is centred on each crossing of a TopMetal2 shape with a TopMetal1 shape or partition
+# pin of the same net, at least 0.95 um inside both. Where two TopMetal2 shapes overlap (a bus
+# and its tap, a stub and its cap) their arrays cover the same crossing, and each cut closer
+# than the pitch to one already placed is left out (they broke TV2.a and TV2.b, a few nanometres
+# apart). Arrays on a grid common to the die avoided that too, but gave a 6 um strap two columns
+# instead of three, and the caps' cuts then carried up to 127% of their EM limit.
+proc too_close {sites x y pitch} {
+  set bin_x [expr {$x / $pitch}]
+  set bin_y [expr {$y / $pitch}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+      if {![dict exists $sites $key]} {
+        continue
+      }
+      foreach site [dict get $sites $key] {
+        lassign $site other_x other_y
+        if {abs($other_x - $x) < $pitch && abs($other_y - $y) < $pitch} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set ::via_sites {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -104,6 +128,7 @@ foreach net_name {VDD VSS} {
   set lower [lsort -unique $lower]
   set wire [odb::dbSWire_create $net ROUTED]
   set sites {}
+  set placed {}
   foreach top $upper {
     lassign $top ux1 uy1 ux2 uy2
     foreach bottom $lower {
@@ -112,16 +137,27 @@ foreach net_name {VDD VSS} {
       set y1 [expr {max($uy1, $ly1) + $inset}]
       set x2 [expr {min($ux2, $lx2) - $inset}]
       set y2 [expr {min($uy2, $ly2) - $inset}]
-      for {set x [expr {int(ceil(double($x1) / $pitch)) * $pitch}]} {$x <= $x2} {incr x $pitch} {
-        for {set y [expr {int(ceil(double($y1) / $pitch)) * $pitch}]} {$y <= $y2} {incr y $pitch} {
-          if {![dict exists $sites $x,$y]} {
-            odb::dbSBox_create $wire $cut $x $y STRIPE
-            dict set sites $x,$y 1
+      if {$x2 < $x1 || $y2 < $y1} {
+        continue
+      }
+      set columns [expr {($x2 - $x1) / $pitch + 1}]
+      set rows [expr {($y2 - $y1) / $pitch + 1}]
+      set start_x [expr {($x1 + $x2 - ($columns - 1) * $pitch) / 2}]
+      set start_y [expr {($y1 + $y2 - ($rows - 1) * $pitch) / 2}]
+      for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+          set x [expr {int(round(double($start_x + $i * $pitch) / $::grid)) * $::grid}]
+          set y [expr {int(round(double($start_y + $j * $pitch) / $::grid)) * $::grid}]
+          if {[too_close $sites $x $y $pitch]} {
+            continue
           }
+          odb::dbSBox_create $wire $cut $x $y STRIPE
+          dict lappend sites [expr {$x / $pitch}],[expr {$y / $pitch}] [list $x $y]
+          lappend placed $x,$y
         }
       }
     }
   }
-  dict set ::via_sites $net_name [dict keys $sites]
-  puts "supply vias: $net_name [dict size $sites] TopVia2"
+  dict set ::via_sites $net_name $placed
+  puts "supply vias: $net_name [llength $placed] TopVia2"
 }
