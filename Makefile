@@ -23,7 +23,7 @@ reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 slow_libs = $(SLOW_CELLS) $(foreach m,$(1),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: place part-synth part-floorplan part-place part-picture part-timing part-check part-hold \
-	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-final-timing top-cts-timing \
+	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-final-views top-final-timing top-cts-timing \
 	clean-part clean-top
 
 place: part-place top-place
@@ -289,6 +289,23 @@ top-eco:
 	  openroad -no_init -exit $(ROOT)/flow/cdec_top/eco.tcl > $(BUILD)/cdec_top/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdec_top/eco.log; exit 1; }
 	grep "^eco:\|ANT-000\|^worst slack" $(BUILD)/cdec_top/eco.log
+
+# The top's own views for the chip, one corner a session, from constraints without the driving cells
+TOP_VIEWS := $(BUILD)/cdec_top/views
+define top_view
+ODB=$(call results,cdec_top)/6_final.odb SPEF=$(call results,cdec_top)/6_final.spef SDC=$(TOP_VIEWS)/views.sdc \
+  LIBS="$(call corner_libs,$(1),$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_$(1).lib" \
+  LIBRARY=cdec_top_$(1) LIB=$(TOP_VIEWS)/cdec_top_$(1).lib $(if $(filter slow,$(1)),LEF=$(TOP_VIEWS)/cdec_top.lef) \
+  openroad -no_init -exit $(ROOT)/flow/lib/abstract.tcl > $(TOP_VIEWS)/abstract_$(1).log 2>&1 \
+  || { tail -20 $(TOP_VIEWS)/abstract_$(1).log; exit 1; }
+
+endef
+
+top-final-views:
+	mkdir -p $(TOP_VIEWS)
+	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(TOP_VIEWS)/views.sdc
+	$(foreach corner,slow fast typ,$(call top_view,$(corner)))
+	ls -l $(TOP_VIEWS)/cdec_top.lef $(TOP_VIEWS)/cdec_top_*.lib
 
 top-final-timing:
 	$(call top_routed_timing,$(call results,cdec_top)/6_final.odb,$(call results,cdec_top)/6_final.spef,$(BUILD)/cdec_top/final)

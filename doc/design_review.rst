@@ -52,7 +52,7 @@ named in the README.
      - medium
      - About 300 mW and 250 mA a rail, over a peak window from S to the last line-buffer write.
      - power run on the final netlist
-     - the partition's power run on its final netlist gives 52.7 mW over the measured window; the top's planned
+     - the partition's power run gives 52.7 mW over the measured window, and the top's 275 mW in all (246 mW in the macros)
    * - 5
      - The Liberty times ``DOUT`` from ``A_CLK`` and ``B_CLK`` only, but BIST clocks the macro on
        ``BIST_CLK``. With separate gated branches, mbist timing took each BIST read from a branch that does
@@ -60,7 +60,7 @@ named in the README.
      - medium
      - Each port's ``CLK`` and ``BIST_CLK`` on one net behind one gate.
      - mbist-mode timing at the slow corner, bist, BIST on the final netlists
-     - mbist timing met in the partition's sign-off run at every corner; BIST passes on the synthesized netlists (check-bist-netlist); the top's final netlist planned
+     - mbist timing met in both levels' sign-off runs at every corner; BIST passes on the final netlists of both levels (check-bist-netlist)
    * - 6
      - A four-phase handshake needs about six ring cycles against a burst's four. With a toggle handshake,
        ``ring_rst_n`` alone after an odd number of writes cleared the ring toggle, and the core took the
@@ -78,7 +78,7 @@ named in the README.
      - Two delay cells per distinct path, counted in the cell estimate, or a falling-edge launch from an
        inverted clock branch.
      - hold decision at the trial netlist, hold after routing
-     - decided at the trial netlist (delay cells, run record Hold at the macro inputs); hold met in the partition's sign-off run (+0.011 ns); the top planned
+     - decided at the trial netlist (delay cells, run record Hold at the macro inputs); hold met in the partition's sign-off run (+0.011 ns) and at every line-buffer input of the top's
    * - 8
      - From the sequencer at x = 3,435 um to the register above partition 0 at x = 855 um is 2,580 um in
        one cycle.
@@ -86,7 +86,7 @@ named in the README.
      - A register at about 1.3 mm on each branch, which gives all branches a depth of four, and the same
        for the readout.
      - placed timing of the top
-     - placed top at +0.019 ns; after its clock tree one scan input path misses by 0.242 ns; the top is not routed yet
+     - routed top meets setup in the top's sign-off run; flat timing misses only on two scan inputs into the partitions' ring-domain chains
    * - 9
      - With two gain lanes a 256-cycle window took only addresses 0 to 127. At N = 1 a row is 1,536 cycles,
        a 512-cycle window and 1,025 beats do not fit, and every second row was dropped.
@@ -100,7 +100,7 @@ named in the README.
      - low
      - Reworded to a line wider than 5 um beside any other, in buses, taps, stubs and straps.
      - the project's TM2.bR spacing check on the final GDS
-     - own check passes on the GDS streamed from the placed top; final GDS planned
+     - own check passes on the top's final GDS
    * - 11
      - ``mbist_en`` rising while rows convert. The march overwrote the sums of the running row, and
        coefficient writes taken during BIST were overwritten by the march.
@@ -134,28 +134,28 @@ named in the README.
      - The band grows to 259.72 um and the strip to 140.94 um (about 510 tracks), and Metal3 keeps more
        of its tracks at the top.
      - the top's global route and detailed route
-     - global route without overflow (run record Top, taller band and global route)
+     - global route without overflow (run record Top, taller band and global route), detailed route clean
    * - 15
      - Each 80 um TopMetal2 cap overlapped the next cap of the other net by 4.4 um, in 32 places, which
        shorts VDD to VSS. The project's TM2.bR check merges TopMetal2 before it measures and cannot see it.
      - high
      - Caps of 60 um, each still across a full strap of its own net, at least 15.6 um from the other net's.
      - LVS of the top, a spacing scan of the TopMetal2 boxes by net at the floorplan
-     - no two boxes of different nets closer than 5 um at the floorplan; LVS of the top planned
+     - no two boxes of different nets closer than 5 um at the floorplan; LVS of the top passes
    * - 16
      - The rail of the last row under each line buffer lay in the buffer's grid halo and had no via to the
        straps over 784 um, so 528 cells saw up to 74 mV and the rail carried 1.0 mA/um at peak.
      - high
      - Rows keep 4 um off the line buffers.
      - row check at the floorplan, the top's IR run
-     - no row within 4 um of a line buffer at the floorplan; the top's IR run planned
+     - no row within 4 um of a line buffer at the floorplan; the top's IR run passes, IR sum 0.71% at worst
    * - 17
      - The rail of the first band row lay in the TopMetal1 keep-out above the partitions and was fed only
        at the channels, about 780 mV at peak in an estimate.
      - high
      - Rows keep 4 um off the partitions.
      - row check at the floorplan, the top's IR run
-     - no row within 4 um of a partition at the floorplan; the top's IR run planned
+     - no row within 4 um of a partition at the floorplan; the top's IR run passes, but EM on 26 rail segments of the band's first rows fails (up to 152%)
    * - 18
      - The south strip had no supply path but the channels' rails, and the column port buffers under
        partition 3 lost most of VDD in an estimate.
@@ -163,7 +163,7 @@ named in the README.
      - A pair of TopMetal2 straps down each partition's south spine, with feet across the TopMetal1 in the
        strip.
      - the top's IR run
-     - straps and feet drawn with their TopVia2 at the floorplan; the top's IR run planned
+     - straps and feet drawn with their TopVia2 at the floorplan; the top's IR run passes
    * - 19
      - During the hold repair of a global route the router dropped the trunk rule from two trunk nets with a
        warning only.
@@ -171,7 +171,7 @@ named in the README.
      - The trunk check reads the final database and fails on a trunk net below twice the default width and
        spacing.
      - check-trunk on the final database
-     - planned
+     - every trunk net carries the rule; 159 of 772 routed segments are at the default width on Metal2 at buffer pins (fails, listed)
    * - 20
      - The plan's figures for the band (height sum, cell share, the power grid's description) were those of
        the first floorplan.

@@ -716,6 +716,6 @@ Cells
 
 We planned 15,000 cells per partition and 10,000 at the top as placed, about 70,000 in all, hold cells
 included. At RTL freeze the partition synthesizes to 14,899 cells and is 17,392 routed, and the top
-synthesizes to 6,535 cells (the partitions as black boxes), 9,083 placed and about 11,700 routed with its
-clock tree and hold cells, about 81,000 in all. The top's growth over the plan is the hold cells at the
+synthesizes to 6,535 cells (the partitions as black boxes), 9,083 placed and 11,921 routed with its
+clock tree, repeaters and hold cells (and 766 antenna diodes), 81,489 in all. The top's growth over the plan is the hold cells at the
 line buffers' and partitions' inputs (about 1,150) and the repeaters of the band's long wires.

@@ -325,7 +325,7 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-scan``
      - Shifts a pattern through every chain of both levels (Verilator, cells from Liberty) and checks that it
        arrives after exactly the chain's traced length, and that every scan cell is on a chain.
-     - passes, placed
+     - passes on both final databases (8 chains of 179 to 180 in the partition, 40 at the top)
    * - X check
      - ``check-xprop``
      - Four-state RTL simulation in Icarus: no control output unknown after reset, through a ring access and
@@ -336,12 +336,12 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-latency``
      - Partition bench: 10 cycles (14 with two gain lanes) from the last word of a sweep to its last result,
        first result at S+7, every word in its cycle, on RTL and on a netlist.
-     - passes, RTL and placed netlist
+     - passes, RTL and the partition's final netlist
    * - BIST on netlists
      - ``check-bist-netlist``
      - BIST through the top's ports on the top's netlist with the partitions' netlists, all 20 macros pass,
        then one forced fail through ``MBIST_INJECT``.
-     - passes, synthesized netlists; final planned
+     - passes, final netlists of both levels (all 20 macros, macro 19 fails alone when injected)
    * - random start
      - ``check-random-start``
      - RTL bench from 41 random starts, two tests, with every synchronized reset given its falling edge;
@@ -360,24 +360,26 @@ named in the README, and "placed" means the check ran on a placed database, not 
    * - channels
      - ``check-channels``
      - At most 30 um between partitions.
-     - passes, placed top (29.84 um)
+     - passes, final top (29.84 um)
    * - trunks
      - ``check-trunk``
      - Clock trunks at twice default width and spacing from the pin to each partition's first buffer.
-     - fails: the top's trunks carry the rule but are not routed, and the partition has a 1.5 um taper
+     - fails: every trunk net carries the rule, but 159 of 772 routed segments (73 of 75 nets) are at the
+       default width on Metal2, where the router reaches a buffer's pin
    * - TM2.bR
      - ``check-tm2``
      - TopMetal2 lines over 5 um wide keep 5 um from a neighbour that runs beside them for over 50 um.
-     - passes, GDS streamed from the placed top
+     - passes, final GDS of the top
    * - EM
      - ``check-em``
      - Every strap, via and rail under 60% of the technology LEF's DC density at 1.25 times peak power,
        from the currents that sign-off's ir check writes.
-     - passes for the partition (Metal1 35% of the derated limit); the top has no ir run yet
+     - partition passes (Metal1 35%); the top fails on 26 Metal1 rail segments of the band's first rows
+       (113% on VDD, 152% on VSS), every other layer passes
    * - IR sum
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.
-     - fails, the top has no ir run yet (partition 0.05% at peak)
+     - passes: 0.64% on VDD and 0.71% on VSS over both levels
    * - clock slew
      - ``check-clock-slew``
      - Slew at every clock-tree pin at each corner and mode, where the constraints limit it. The constraints
@@ -387,4 +389,6 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-flat-timing``
      - Both levels' netlists linked flat in OpenSTA, each mode at the slow and fast corners, per-instance
        parasitics where they exist.
-     - fails on hold, placed netlists before the tree
+     - fails: setup misses by 0.736 and 0.561 ns in func and mbist at the slow corner on scan_in[32] and
+       scan_in[24] into the partitions' ring-domain chains (the bound counts the port's clock arrival at
+       launch and no latency at capture); hold passes (+0.006 ns slow, +0.009 ns fast)

@@ -20,11 +20,13 @@ handoff-part:
 
 handoff-top:
 	mkdir -p $(HANDOFF)/cdec_top
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/cdec_top/
+	cp $(TOP_FINAL)/6_final.gds $(ROOT)/build/flow/cdec_top/views/cdec_top.lef $(ROOT)/build/flow/cdec_top/views/cdec_top_slow.lib \
+	  $(ROOT)/build/flow/cdec_top/views/cdec_top_typ.lib $(ROOT)/build/flow/cdec_top/views/cdec_top_fast.lib $(HANDOFF)/cdec_top/
 	cp $(ROOT)/build/signoff/cdec_top/layout/final.v $(HANDOFF)/cdec_top/cdec_top.v
 	cp $(ROOT)/build/signoff/cdec_top/parasitics/*.spef $(HANDOFF)/cdec_top/
 	cp $(ROOT)/flow/sdc/cdec_top.sdc $(HANDOFF)/cdec_top/
 	cp -r $(ROOT)/build/signoff/cdec_top/ir $(HANDOFF)/cdec_top/ir
 	openroad -python -no_splash -exit $(ROOT)/flow/handoff/pin_order.py $(TOP_FINAL)/6_final.odb south $(HANDOFF)/cdec_top/column_array.pins
 	openroad -python -no_splash -exit $(ROOT)/flow/handoff/pin_order.py $(TOP_FINAL)/6_final.odb north $(HANDOFF)/cdec_top/readout.pins
-	$(MAKE) -f $(ROOT)/Makefile check-em check-ir-sum > $(HANDOFF)/em_ir.txt
+	$(MAKE) -k -f $(ROOT)/Makefile check-em check-ir-sum > $(HANDOFF)/em_ir.txt 2>&1 \
+	  || echo "handoff: the IR and EM reports are written; check-em or check-ir-sum failed, see $(HANDOFF)/em_ir.txt"

@@ -41,6 +41,7 @@ signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-route-timing
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-final TOP_FILL=
+	$(MAKE) --no-print-directory top-final-views
 
 signoff-top:
 	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS)

@@ -26,5 +26,6 @@ top, band, 1 mm C      global rte   -4.147      -216.2        -0.637     0 (deto
 top, keep-outs D       global rte   +0.084      0             +0.052     0            not run   .            top_route_1.rst
 top, clocks bal. E     global rte   +0.052      0             -0.071     0            not run   .            top_route_1.rst
 top E, routed          routed       -1.011      -21.99        -0.221     0            0         .            top_signoff_1.rst
-top E, after ECO       final        +0.139      0             +0.057     0            0         .            top_signoff_1.rst
+top E, after ECO       final        +0.330      0             -0.014     0            0         .            top_signoff_1.rst
+top E, sign-off        sign-off     +0.108      0             -0.0006    0            0         .            top_signoff_1.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================

@@ -10,41 +10,56 @@ own 20 MHz clock.
 
 ![Placed partition](doc/images/cdec_part_place.png)
 
-The placed partition (commit 48b5f1e, `make part-picture`; the routed one keeps the same placement): accumulator memories in the south row (mirrored, pins north),
-coefficient memories in the north row, the lanes in the channel between them and the spine in the middle.
+The placed partition (commit 48b5f1e, `make part-picture`; the routed one keeps the same placement): accumulator
+memories in the south row (mirrored, pins north), coefficient memories in the north row, the lanes in the
+channel between them and the spine in the middle.
+
+![Routed top](doc/images/cdec_top_final.png)
+
+The routed top (`make top-final-picture`, generated from the final database of the run in the record Top,
+routing, ECO and first sign-off): the four partitions in a row, the line buffers and the logic strip in the
+north band, the TopMetal2 straps down each partition's south spine.
 
 ## Status
 
-Figures below come from commit 5f8a3c4 unless the row says otherwise; the run records in `runs/` give the
-reports behind them.
+RTL freeze is declared at commit 5dff213. Figures below come from the layouts built from it with the flow
+as of commit decc970, unless the row says otherwise; the run records in `runs/` give the reports behind them.
 
 - **`cdec_part` is signed off at its own level**: `signoff run signoff/cdec_part.toml` gave `SIGNOFF PASS
-  cdec_part` (29 checks passed, 5 not applicable) on the routed, filled and ECO'd partition.
-- **`cdec_top` is not signed off.** It is placed on the partitions' final views and has its clock tree, but
-  its global routing does not converge (overflow in the north band beside the line buffers of partitions 1
-  and 2), so there is no top GDS, no top sign-off run, no IR sum over the levels and no EM at the top.
-- **The design as a whole is therefore not signed off.** RTL freeze has not been declared.
-- Open items are listed in `signoff/pending`, with their figures.
+  cdec_part` on the routed, filled and ECO'd partition (record Partition sign-off after the ECO).
+- **`cdec_top` is routed, has its GDS and a complete sign-off run in every mode and corner, and is not
+  signed off.** `signoff run signoff/cdec_top.toml` passed 28 checks, DRC and LVS among them, and failed
+  two (run record Top, routing, ECO and first sign-off). Each miss is a row of `signoff/pending`:
+  `gatesim` fails from its random start 2 with the first row of partition 3 wrong, a known artifact of
+  the simulator's edge-only asynchronous clear, which stands as a `tool:` row with `make
+  check-random-start` in its place; and hold misses by 0.6 ps on one scan input of partition 0 at the
+  fast corner. {RERUN}
+- The project's own checks on the final layouts: scan shift, BIST on the final netlists, latency, X check,
+  IR sum, TM2.bR, channels and clock slew pass; supply EM fails on 26 Metal1 rail segments of the band's first
+  rows (up to 152% of the limit), the clock trunks have 159 of 772 routed segments at the default width on
+  Metal2 where the router reaches a buffer's pin, and flat timing misses setup by 0.736 ns on two scan
+  inputs into the partitions' ring-domain chains in func and mbist.
+- **The design as a whole is therefore not signed off.** `make signoff` has not been run end to end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 140 MHz (7.1428 ns) at 1.08 V 125 C with 5% OCV | partition +0.323 ns in func and mbist, extracted; top after its clock tree +0.055 ns on clk, one scan input path -0.242 ns | `cdec_part` sign-off run; run record Top, clock tree and first global route |
-| Hold, fast corner too | no negative slack | partition +0.011 ns, every mode and corner; top +0.056 ns after its tree, placement parasitics | same |
-| Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | held by the constraints; the partition's derived budgets pass sign-off's sdc, clocks and slack | `cdec_part` sign-off run; `signoff --early` of the top |
-| Partition latency | 10 cycles (14 with two gain lanes) | 10 and 14, first result at S+7, on RTL and netlist | `check-latency` |
+| Clock, setup | 140 MHz (7.1428 ns) at 1.08 V 125 C with 5% OCV | partition +0.323 ns; top +0.108 ns in func and mbist | `cdec_part` and `cdec_top` sign-off runs |
+| Hold, fast corner too | no negative slack | partition +0.011 ns; top -0.0006 ns on one scan input of partition 0 (fast), every other endpoint met | same |
+| Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | both levels pass sign-off's sdc, clocks and slack checks | sign-off runs |
+| Partition latency | 10 cycles (14 with two gain lanes) | 10, first result at S+7, on RTL and on the final partition netlist | `check-latency` |
 | Throughput | at most 66,560 cycles a row at N = 128 | 66,560 cycles between headers, 2,103 rows/s | workload run, `FIGURE row_cycles` |
-| Cells | about 15,000 a partition and 10,000 at the top | partition 14,899 synthesized, 17,392 routed; top 6,441 synthesized, 10,017 after its clock tree (GAIN_LANES = 4; two lanes synthesize to about 6,200 cells before scan and buffering) | flow of 5f8a3c4 |
-| Utilization | 52% in partitions | 53.3% after the post-route ECO (52.4% before it): **open** | `cdec_part` sign-off run, `signoff/pending` |
-| Channels between partitions | at most 30 um | 29.84 um each | `check-channels`, placed top |
-| Static IR drop | 2% per rail at 1.25 x peak, both levels | partition 0.05% at peak (limit 0.8% per level); top not measured: **open** | `cdec_part` sign-off run |
-| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | partition: Metal1 35% of the derated limit at worst, every other layer 5% or less; top not measured: **open** | `check-em` on the partition's sign-off currents |
-| Peak power | estimate about 300 mW in all | partition 52.7 mW over the last-sweep window (28.6 mW in its macros) | `cdec_part` sign-off run |
-| Clock trunks | twice default width and spacing | top trunk nets carry the rule but are not routed; one 1.5 um taper at the partition's first clock buffer: **open** | `check-trunk` |
-| TM2.bR | 5 um between wide TopMetal2 lines | no violation on the GDS streamed from the placed top; final GDS **open** | `check-tm2` |
-| Scan | 8 chains a level, balanced within 10% | partition 8 of 179 to 180, top 8 of 281 to 282, a lockup latch where a chain changes clock; shift simulation passes | `ci-floorplan`, `check-scan` |
-| Memory BIST | passes on every macro in the final netlists | passes on the synthesized netlists of both levels with a forced fail seen; on the final netlists **open** (no top netlist) | `check-bist-netlist` |
-| Function | bench, 90% coverage, mutant bars | 12 runs pass in about 10 s; lines 98.4%, branches 97.0%; mutants 90% and 100% (control) | `cdec_part` sign-off run |
-| DRC, LVS | clean | partition clean (KLayout deck, no waiver); top not routed | `cdec_part` sign-off run |
+| Cells | about 15,000 a partition and 10,000 at the top | partition 14,899 synthesized, 17,392 routed; top 6,535 synthesized, 11,921 routed (and 766 antenna diodes); 81,489 in all | flow and sign-off runs |
+| Utilization | 52% in partitions | 53.3% after the partition's post-route ECO (52.4% before it): **open** | `cdec_part` sign-off run, `signoff/pending` |
+| Channels between partitions | at most 30 um | 29.84 um each | `check-channels`, final top |
+| Static IR drop | 2% per rail at 1.25 x peak, both levels | 0.64% (VDD) and 0.71% (VSS) summed over both levels | `check-ir-sum` on both sign-off runs |
+| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | partition passes (Metal1 35% of the derated limit at worst); top Metal1 rails 113% (VDD) and 152% (VSS) at worst on 26 segments of the band's first rows, every other layer passes: **open** | `check-em` on the sign-off currents |
+| Peak power | estimate about 300 mW in all | 275 mW in all over the last-sweep window (246 mW in the macros, the partitions counted at their own 52.7 mW each) | `cdec_top` sign-off run |
+| Clock trunks | twice default width and spacing, near and far balanced | every trunk net carries the rule; 159 of 772 routed segments at the default width on Metal2 at buffer pins: **open**; clk at the partitions' pins 2.60 to 2.75 ns (slow, late) | `check-trunk`, run record |
+| TM2.bR | 5 um between wide TopMetal2 lines | no violation on the final GDS (46 TopMetal2 polygons) | `check-tm2` |
+| Scan | 8 chains a level, balanced within 10% | partition 8 of 179 to 180 cells, top 8 of 289 to 290 and the 32 partition chains through its ports; shift simulation passes on both final databases | `ci-floorplan`, `check-scan` |
+| Memory BIST | passes on every macro in the final netlists | all 20 macros pass on the final netlists of both levels, and an injected fail is seen | `check-bist-netlist` |
+| Function | bench, 90% coverage, mutant bars | 12 runs pass in about 10 s; lines 98.4%, branches 97.0%; mutants pass at both levels | sign-off runs |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC clean (KLayout deck, no waiver) | sign-off runs |
 
 ## Layout of the repository
 
@@ -77,8 +92,8 @@ of the placed partition (and its fault self-test), and `signoff run --early` on 
 synthesized top. `.ci/run` installs what it needs and calls it. Other targets: `make place` (both levels
 through placement), `make part-timing`, `make top-timing`, `make part-picture`.
 
-`make signoff` rebuilds both levels from a clean checkout (partition to GDS with its ECO and views, the top
-as far as its flow goes), runs `signoff` on each, the project's own checks (`make check-all`,
+`make signoff` rebuilds both levels from a clean checkout (the partition to GDS with its ECO and views,
+the top to GDS with its ECO), runs `signoff` on each, the project's own checks (`make check-all`,
 `make check-physical`) and the hand-off (`make handoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders
-for the column-array and readout neighbours, IR and EM reports). It takes hours, runs outside CI, and has
-not yet been run end to end; it fails today at the top.
+for the column-array and readout neighbours, IR and EM reports). It takes hours, runs outside CI, and has not
+been run end to end; its steps have each been run on their own.
