@@ -536,7 +536,9 @@ the same from the west edge. The ``clk`` tree is balanced so that the near parti
 and it allows for the insertion delay inside each partition that the partition's timing views give. The
 tree builder balances the partitions on default wires, and the trunk rule then makes the far ones about
 0.23 ns early, so buffers on the trunk rule are put in series before each early clock pin until all four
-are within 0.08 ns.
+are within 0.08 ns. The extracted trunk wires are faster still, so the post-route ECO adds buffers on the
+trunk rule until each pin plus the view's insertion delay meets the top registers' mean arrival. In the
+routed top the pins arrive at 2.61 to 2.64 ns and, for partition 0, 2.87 ns (slow corner).
 
 Power
 -----

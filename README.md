@@ -54,7 +54,7 @@ as of commit decc970, unless the row says otherwise; the run records in `runs/` 
 | Static IR drop | 2% per rail at 1.25 x peak, both levels | 0.64% (VDD) and 0.71% (VSS) summed over both levels | `check-ir-sum` on both sign-off runs |
 | Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | partition passes (Metal1 35% of the derated limit at worst); top Metal1 rails 113% (VDD) and 152% (VSS) at worst on 26 segments of the band's first rows, every other layer passes: **open** | `check-em` on the sign-off currents |
 | Peak power | estimate about 300 mW in all | 275 mW in all over the last-sweep window (246 mW in the macros, the partitions counted at their own 52.7 mW each) | `cdec_top` sign-off run |
-| Clock trunks | twice default width and spacing, near and far balanced | every trunk net carries the rule; 159 of 772 routed segments at the default width on Metal2 at buffer pins: **open**; clk at the partitions' pins 2.60 to 2.75 ns (slow, late) | `check-trunk`, run record |
+| Clock trunks | twice default width and spacing, near and far balanced | every trunk net carries the rule; 159 of 772 routed segments at the default width on Metal2 at buffer pins: **open**; clk at the partitions' pins 2.61 to 2.87 ns at the slow corner, partition 0 latest by 0.23 ns: **open** | `check-trunk`, run record |
 | TM2.bR | 5 um between wide TopMetal2 lines | no violation on the final GDS (46 TopMetal2 polygons) | `check-tm2` |
 | Scan | 8 chains a level, balanced within 10% | partition 8 of 179 to 180 cells, top 8 of 289 to 290 and the 32 partition chains through its ports; shift simulation passes on both final databases | `ci-floorplan`, `check-scan` |
 | Memory BIST | passes on every macro in the final netlists | all 20 macros pass on the final netlists of both levels, and an injected fail is seen | `check-bist-netlist` |
