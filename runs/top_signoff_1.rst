@@ -89,7 +89,13 @@ Setup is +0.108 ns at the slow corner, hold +0.006 ns there and -0.0006 ns at th
 input into partition 0. Power over the last-sweep window is 275 mW (246 mW in the macros, each partition
 counted at the 52.7 mW of its own run), the top's own static drop is 0.52% (6.2 mV), and the clock slew is
 102 ps at worst. The ``gatesim`` failure is the random-start case of the verification plan (section Random
-start states). Both misses stand in ``signoff/pending``, the first as a tool row.
+start states). Both misses stand in ``signoff/pending``, the first as a tool row. A second full run with
+those rows, and without ``--record``, ended:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN cdec_top (not signed off): 29 passed; open: gatesim, slack; not applicable: frozen, rebuilt, faults
 
 Two earlier runs on intermediate layouts of the ECO, the second stopped during its DRC, found in order: the
 16 open trunk nets, a fanout of 32 on the ``ring_clk`` register root and the TopVia1 and TopVia2 errors; then

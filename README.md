@@ -22,8 +22,9 @@ north band, the TopMetal2 straps down each partition's south spine.
 
 ## Status
 
-RTL freeze is declared at commit 5dff213. Figures below come from the layouts built from it with the flow
-as of commit decc970, unless the row says otherwise; the run records in `runs/` give the reports behind them.
+RTL freeze is declared at commit 5dff213, and both levels are built from that RTL. The partition's figures
+come from its flow as of commit 5f8a3c4 and the top's from the flow as of commit decc970; the run records
+in `runs/` give the reports behind them.
 
 - **`cdec_part` is signed off at its own level**: `signoff run signoff/cdec_part.toml` gave `SIGNOFF PASS
   cdec_part` on the routed, filled and ECO'd partition (record Partition sign-off after the ECO).
@@ -33,7 +34,9 @@ as of commit decc970, unless the row says otherwise; the run records in `runs/` 
   `gatesim` fails from its random start 2 with the first row of partition 3 wrong, a known artifact of
   the simulator's edge-only asynchronous clear, which stands as a `tool:` row with `make
   check-random-start` in its place; and hold misses by 0.6 ps on one scan input of partition 0 at the
-  fast corner. {RERUN}
+  fast corner.
+  A second full run with those rows in place gave `SIGNOFF OPEN cdec_top` (29 passed, `gatesim` and
+  `slack` open), its figures within 2% of `runs/signoff.csv`.
 - The project's own checks on the final layouts: scan shift, BIST on the final netlists, latency, X check,
   IR sum, TM2.bR, channels and clock slew pass; supply EM fails on 26 Metal1 rail segments of the band's first
   rows (up to 152% of the limit), the clock trunks have 159 of 772 routed segments at the default width on
