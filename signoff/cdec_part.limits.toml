@@ -42,3 +42,11 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 optional = true
+
+# The outline that 52% utilization gives at RTL freeze: 242,542 um2 of standard cells
+# (the partition's first sign-off) over 52% is 466,427 um2 of core outside the four
+# macros (378,894 um2), or 1,690 by 521.64 um with the core inset by 9.6 um at the
+# sides and 7.56 um south and north. A partition larger than this is under-utilized.
+[[goal]]
+figure = "die_area_um2"
+max = 881572
