@@ -39,6 +39,7 @@ module cdec_linebuf_collar (
 
   cdec_clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (macro_clock),
     .test_enable (test_mode),
     .gclk        (gclk)

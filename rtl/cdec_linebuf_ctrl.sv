@@ -105,6 +105,7 @@ module cdec_linebuf_ctrl
 
   cdec_clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (test_mode),
     .gclk        (macro_clk)

@@ -191,6 +191,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_acc_read0 (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (acc_read_clock_enable),
     .test_enable(test_mode),
     .gclk       (acc_read_clk0)
@@ -198,6 +199,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_acc_read1 (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (acc_read_clock_enable),
     .test_enable(test_mode),
     .gclk       (acc_read_clk1)
@@ -205,6 +207,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_acc_write0 (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (acc_write_clock_enable),
     .test_enable(test_mode),
     .gclk       (acc_write_clk0)
@@ -212,6 +215,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_acc_write1 (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (acc_write_clock_enable),
     .test_enable(test_mode),
     .gclk       (acc_write_clk1)
@@ -219,6 +223,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_coef0 (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (coef_clock_enable[0]),
     .test_enable(test_mode),
     .gclk       (coef_clk0)
@@ -226,6 +231,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_coef1 (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (coef_clock_enable[1]),
     .test_enable(test_mode),
     .gclk       (coef_clk1)
@@ -233,6 +239,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_gain (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (gain_clock_enable),
     .test_enable(test_mode),
     .gclk       (gain_clk)
@@ -240,6 +247,7 @@ module cdec_part #(
 
   cdec_clock_gate u_gate_collar (
     .clk        (clk),
+    .rst_n      (core_reset_n),
     .enable     (collar_clock_enable),
     .test_enable(test_mode),
     .gclk       (collar_clk)
