@@ -156,7 +156,7 @@ part-eco:
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  openroad -no_init -exit $(ROOT)/flow/lib/extract.tcl > $(BUILD)/cdec_part/eco_extract.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdec_part/eco_extract.log; exit 1; }
-	THREADS=6 RESULTS=$(call results,cdec_part) REPORTS=$(call reports,cdec_part) \
+	THREADS=8 HOLD_MARGIN=0.05 RESULTS=$(call results,cdec_part) REPORTS=$(call reports,cdec_part) \
 	  SLOW_LIBS="$(call corner_libs,slow,$(PART_MACROS))" FAST_LIBS="$(call corner_libs,fast,$(PART_MACROS))" \
 	  FILL_CELLS="$(PART_FILL_CELLS)" \
 	  openroad -no_init -exit $(ROOT)/flow/cdec_part/eco.tcl > $(BUILD)/cdec_part/eco.log 2>&1 \

@@ -19,10 +19,12 @@ export PART_SDC
 export SDC_FILE = $(PART_SDC)
 
 # Floorplan
-# The core is 132 rows high. Placement fills about 49% of the area left by the macros,
-# and the tree, the hold cells and the repairs after it bring that to the planned 52%.
-export DIE_AREA = 0 0 1690.0 514.08
-export CORE_AREA = 9.6 7.56 1680.48 506.52
+# The die is the outline that 52% of the area left by the macros gives for the cell area at
+# RTL freeze (242,542 um2 over 52% and the macros' 378,894 um2). The core keeps one row off
+# the south edge, where only the column pins stand, and two off the north edge with the
+# other pins, so it is 135 rows high.
+export DIE_AREA = 0 0 1690.0 521.64
+export CORE_AREA = 9.6 3.78 1680.48 514.08
 export MACRO_KEEPOUT = 4.0
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
@@ -38,8 +40,9 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/cdec_part/supply_pins.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_place.tcl
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/resize.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/test_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4

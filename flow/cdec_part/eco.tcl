@@ -1,6 +1,5 @@
-# ECO on the routed partition: buffers for the test and scan ports, then incremental routing.
-# Placement buffers only the ports that it can time, and the flow's constraints hold mbist_en,
-# test_mode and scan_en by case analysis, while scan_in and scan_out join the chains later.
+# ECO on the routed partition: drive and hold repair from the extracted parasitics, then
+# incremental routing
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS)
 
@@ -89,94 +88,22 @@ set_max_capacitance 1.0 [current_design]
 set_max_transition 10.0 [current_design]
 puts "eco: $count nets near their limits get a buffer at the driver"
 
-# Port buffers
-# The buffer takes the port's place on its net, and the net's other pins move to a new net.
-# Their names leave out the bus brackets, which SPEF and Verilog readers take for a bit.
-# An input's buffer stands at its port, an output's beside its driver, which is the last
-# flop of a scan chain and too weak for the wire up to the north edge.
-# mbist_en gets a delay cell, since in shift mode it is free and its flop's hold at the
-# fast corner is 0.05 ns short with the port wired straight to it.
-proc buffer_port {port_name master_name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port_name]
-  set port_net [$bterm getNet]
-  set stem [string trimright [string map {[ _ ] _} $port_name] _]
-  set inner_net [odb::dbNet_create $block ${stem}_core]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${stem}_buffer]
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner_net
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $inner_net
-  } else {
-    [$buffer findITerm A] connect $inner_net
-    [$buffer findITerm X] connect $port_net
-  }
-  set box [$bterm getBBox]
-  set location [list [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - 10000)}]]
-  foreach iterm [$inner_net getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getInst] ne $buffer} {
-      set location [[$iterm getInst] getLocation]
-    }
-  }
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-}
-
-unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
-buffer_port mbist_en sg13g2_dlygate4sd3_1
-foreach port {test_mode scan_en scan_in[0] scan_in[1] scan_in[2]} {
-  buffer_port $port sg13g2_buf_4
-}
-for {set chain 0} {$chain < 8} {incr chain} {
-  buffer_port scan_out\[$chain\] sg13g2_buf_4
-}
-
-# Clock buffers over the fanout limit
-# The tree builder gave the ring_clk root buffer 16 loads, over the kit's limit of 8. Its
-# loads are split, nearest together, between buffers of its own size, so that every
-# branch gains the same stage.
-set split 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set size [expr {int(ceil([llength $loads] / double(int(ceil([llength $loads] / 8.0)))))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x_sum 0
-    set y_sum 0
-    foreach load $group {
-      incr x_sum [lindex $load 0]
-      incr y_sum [lindex $load 1]
-    }
-    set location [list [ord::dbu_to_microns [expr {$x_sum / [llength $group]}]] \
-      [ord::dbu_to_microns [expr {$y_sum / [llength $group]}]]]
-    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
-      -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location $location \
-      -buffer_name clock_split_$split -net_name clock_split_net_$split
-    incr split
-  }
-}
-puts "eco: $split buffers split clock nets over the fanout limit"
-
-# Fanout trees for test_mode and scan_en, then legal places for the new cells
+# Hold from the extracted parasitics
+# The flow repaired hold against its own estimate of the wires. Each mode is repaired again
+# here with a margin for the final extraction, which sees the ECO's own few wires too.
 source $::env(PROJECT_ROOT)/flow/lib/resize.tcl
-repair_design -verbose
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+foreach mode {func mbist shift} {
+  unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(PART_SDC)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.1 -verbose
+}
+unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
+set ::SIGNOFF_MODE func
+read_sdc $::env(PART_SDC)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Routed cells stay where they are while the new ones and the antenna diodes find legal
 # places, so that only their nets need new wires. Moved neighbours cost the clock trunks
@@ -191,9 +118,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 global_connect
-
-# The constraints as signoff reads them, with the test ports held again
-read_sdc $::env(PART_SDC)
 
 # Wires of the nets whose pins changed or moved
 set spoiled 0

@@ -20,14 +20,14 @@ export VERILOG_FILES = $(TOP_NETLIST)
 export TOP_SDC
 export SDC_FILE = $(TOP_SDC)
 
-# Floorplan: four partitions of 1690 x 514.08 um, 29.84 um apart and 20 um above the south
+# Floorplan: four partitions of 1690 x 521.64 um, 29.84 um apart and 20 um above the south
 # edge, under a 259.72 um band for the line buffers and the top's logic. The band was 206.8 um
 # until global routing showed that the strip between the partitions and the line buffers,
 # 84 um there, carries every horizontal wire past a line buffer. The router gives no track
 # over a line buffer, and about 390 nets cross the middle of buffers 1 and 2. The strip is
 # now 140.94 um.
-export DIE_AREA = 0 0 6870.0 797.58
-export CORE_AREA = 9.6 3.78 6860.16 793.8
+export DIE_AREA = 0 0 6870.0 805.14
+export CORE_AREA = 9.6 3.78 6860.16 801.36
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
@@ -42,9 +42,9 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/cdec_top/supply.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cdec_top/global_place_pre.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/global_place.tcl
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/cdec_top/resize.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/lib/test_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/place_repair.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
