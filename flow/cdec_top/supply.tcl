@@ -75,10 +75,8 @@ set row_ux [$row_east xMax]
 lassign [lindex [dict get $pins VDD] 0] first_inst pin_lx pin_ly pin_ux pin_uy
 
 # Stubs onto the pins, one every fourth strap of each net. A VSS stub passes the VDD
-# bus through a gap, so the VDD stubs sit between them.
+# buses through gaps, so the VDD stubs sit between them.
 set stub_width [ord::microns_to_dbu 10.0]
-set cap_length [ord::microns_to_dbu 60.0]
-set cap_y [expr {$pin_uy + [ord::microns_to_dbu 15.0]}]
 set margin [expr {($pin_uy - $pin_ly - 2 * $bus_width - $spacing) / 2}]
 set vss_bus_y [expr {$pin_ly + $margin}]
 set vdd_bus_y [expr {$vss_bus_y + $bus_width + $spacing}]
@@ -134,11 +132,23 @@ foreach centre [lsort -integer [dict get $stubs VSS]] {
 }
 draw VDD $x $vdd_bus_y $row_ux [expr {$vdd_bus_y + $bus_width}]
 
-# Stubs, each with a cap in the band across the core grid's TopMetal1
-foreach net_name {VSS VDD} bottom [list $vss_bus_y $vdd_bus_y] {
+# Edge buses in the band, VDD lower, across every core grid strap just above the partitions.
+# With 60 um caps a stub drew on one strap only, and the first rows' Metal1 rails carried the
+# neighbouring straps' share sideways, at up to 1.5 times their EM limit.
+set edge_vdd_y [expr {$pin_uy + [ord::microns_to_dbu 15.0]}]
+set edge_vss_y [expr {$edge_vdd_y + $bus_width + $spacing}]
+set x $row_lx
+foreach centre [lsort -integer [dict get $stubs VSS]] {
+  draw VDD $x $edge_vdd_y [expr {$centre - $stub_width / 2 - $spacing}] [expr {$edge_vdd_y + $bus_width}]
+  set x [expr {$centre + $stub_width / 2 + $spacing}]
+}
+draw VDD $x $edge_vdd_y $row_ux [expr {$edge_vdd_y + $bus_width}]
+draw VSS $row_lx $edge_vss_y $row_ux [expr {$edge_vss_y + $bus_width}]
+
+# Stubs up to the edge buses
+foreach net_name {VSS VDD} bottom [list $vss_bus_y $vdd_bus_y] top [list $edge_vss_y $edge_vdd_y] {
   foreach centre [dict get $stubs $net_name] {
-    draw $net_name [expr {$centre - $stub_width / 2}] $bottom [expr {$centre + $stub_width / 2}] [expr {$cap_y + $bus_width}]
-    draw $net_name [expr {$centre - $cap_length / 2}] $cap_y [expr {$centre + $cap_length / 2}] [expr {$cap_y + $bus_width}]
+    draw $net_name [expr {$centre - $stub_width / 2}] $bottom [expr {$centre + $stub_width / 2}] [expr {$top + $bus_width}] 1
   }
 }
 

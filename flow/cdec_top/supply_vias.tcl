@@ -68,10 +68,11 @@ puts "supply vias: $removed TopVia1 arrays over another removed"
 # TopVia2
 # An array is centred on each crossing of a TopMetal2 shape with a TopMetal1 shape or partition
 # pin of the same net, at least 0.95 um inside both. Where two TopMetal2 shapes overlap (a bus
-# and its tap, a stub and its cap) their arrays cover the same crossing, and each cut closer
-# than the pitch to one already placed is left out (they broke TV2.a and TV2.b, a few nanometres
-# apart). Arrays on a grid common to the die avoided that too, but gave a 6 um strap two columns
-# instead of three, and the caps' cuts then carried up to 127% of their EM limit.
+# and its tap, a stub and the edge bus it ends on) their arrays cover the same crossing, and
+# each cut closer than the pitch to one already placed is left out (they broke TV2.a and TV2.b,
+# a few nanometres apart). Arrays on a grid common to the die avoided that too, but gave a 6 um
+# strap two columns instead of three, and the cuts under the stubs then carried up to 127% of
+# their EM limit.
 proc too_close {sites x y pitch} {
   set bin_x [expr {$x / $pitch}]
   set bin_y [expr {$y / $pitch}]
