@@ -47,11 +47,16 @@ signoff-top:
 	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS)
 
 # The project's own checks on the final databases and netlists
+# The BIST run with an injected fail goes into the hand-off's log too, so it reads the same netlists.
+FINAL_CHECK_INPUTS = SCAN_PART_ODB=$(call results,cdec_part)/6_final.odb SCAN_TOP_ODB=$(call results,cdec_top)/6_final.odb \
+	LATENCY_NETLIST=$(PART_SIGNED)/layout/final.v \
+	BIST_TOP_NETLIST=$(TOP_SIGNED)/layout/final.v BIST_PART_NETLIST=$(PART_SIGNED)/layout/final.v
+
 signoff-checks:
-	$(MAKE) --no-print-directory check-all \
-	  SCAN_PART_ODB=$(call results,cdec_part)/6_final.odb SCAN_TOP_ODB=$(call results,cdec_top)/6_final.odb \
-	  LATENCY_NETLIST=$(PART_SIGNED)/layout/final.v \
-	  BIST_TOP_NETLIST=$(TOP_SIGNED)/layout/final.v BIST_PART_NETLIST=$(PART_SIGNED)/layout/final.v
+	@failed=""; for check in check-all check-bist-netlist-fault; do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_INPUTS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff-checks:$$failed"; exit 1; fi
 
 signoff-physical:
 	$(MAKE) --no-print-directory check-physical CHECK_STAGE=final
