@@ -120,6 +120,12 @@ if {$mode ne "shift"} {
     set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+    # scan_en holds every scan mux on its functional input, so the scan inputs carry no
+    # data here. Into a ring_clk chain the core period above would count from the input
+    # delay's reference arrival with no latency at capture, so those paths get one
+    # ring_clk period instead.
+    set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 } else {
     # In shift the clocks are in phase and scan_en selects the scan input of every
     # flop. The kit's scan flops check D without a condition, so hold is cut on the
