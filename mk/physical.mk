@@ -102,14 +102,22 @@ check-tm2-fault:
 check-trunk:
 	$(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(TOP_ODB) $(PART_ODB)
 
+# The port nets' wires are redrawn in a corner of the die at the trunk width, and once at the default
+# width, and the real layout is judged once with no room for pin access.
 check-trunk-fault:
 	mkdir -p $(PHYS_OUT)/faults/trunk
 	$(PHYS_PYTHON) $(PHYS)/odb_damage.py $(TOP_ODB) $(PHYS_OUT)/faults/trunk/top.odb trunk clk ring_clk
+	$(PHYS_PYTHON) $(PHYS)/odb_damage.py $(TOP_ODB) $(PHYS_OUT)/faults/trunk/top_narrow.odb trunk clk ring_clk --narrow ring_clk
 	$(PHYS_PYTHON) $(PHYS)/odb_damage.py $(PART_ODB) $(PHYS_OUT)/faults/trunk/part.odb trunk clk ring_clk
 	$(PHYS_PYTHON) $(PHYS)/odb_damage.py $(PART_ODB) $(PHYS_OUT)/faults/trunk/part_narrow.odb trunk clk ring_clk --narrow clk
-	$(EXPECT) trunk-wide pass "" -- $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(PHYS_OUT)/faults/trunk/top.odb $(PHYS_OUT)/faults/trunk/part.odb
+	$(EXPECT) trunk-wide pass "" -- $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(PHYS_OUT)/faults/trunk/top.odb $(PHYS_OUT)/faults/trunk/part.odb \
+	  --nets clk ring_clk
+	$(EXPECT) trunk-narrow-top fail "trunk ring_clk top wires: net ring_clk" -- \
+	  $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(PHYS_OUT)/faults/trunk/top_narrow.odb $(PHYS_OUT)/faults/trunk/part.odb --nets clk ring_clk
 	$(EXPECT) trunk-narrow fail "trunk clk cdec_part wires" -- \
-	  $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(PHYS_OUT)/faults/trunk/top.odb $(PHYS_OUT)/faults/trunk/part_narrow.odb
+	  $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(PHYS_OUT)/faults/trunk/top.odb $(PHYS_OUT)/faults/trunk/part_narrow.odb --nets clk ring_clk
+	$(EXPECT) trunk-taper fail "beyond the pin-access bound of 0 um" -- \
+	  $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(TOP_ODB) $(PART_ODB) --taper 0
 
 # Supply EM at 1.25 times peak power, from signoff's currents
 check-em:
@@ -187,13 +195,16 @@ check-clock-slew-fault: $(PHYS_OUT)/views/cdec_part.v
 check-flat-timing: $(if $(filter place,$(CHECK_STAGE)),$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
 	python3 $(PHYS)/flat_timing.py --top-netlist $(TOP_FINAL_NETLIST) --part-netlist $(PART_FINAL_NETLIST) \
 	  $(if $(TOP_PARASITICS),--top-parasitics $(TOP_PARASITICS)) $(if $(PART_PARASITICS),--part-parasitics $(PART_PARASITICS)) \
-	  --sdc $(TOP_CHECK_SDC) $(FLAT_CLOCKS) --out $(PHYS_OUT)/flat_timing
+	  --sdc $(TOP_CHECK_SDC) --part-sdc $(PART_CHECK_SDC) $(FLAT_CLOCKS) --out $(PHYS_OUT)/flat_timing
 
-# A 2 ns clock in a copy of the top's constraints, which no path of this design meets
-check-flat-timing-fault: $(PHYS_OUT)/views/cdec_part.v $(PHYS_OUT)/views/cdec_top.v
+# One accumulator memory of partition 2 made slow to read: 8 ns from A_CLK to A_DOUT[0], beyond
+# the whole period, which the top's view of the partition can't show and the flat run must.
+FLAT_FAULT := set_assigned_delay -cell -from [get_pins u_part2/u_acc_mem0.u_macro/A_CLK] -to [get_pins {u_part2/u_acc_mem0.u_macro/A_DOUT[0]}] 8.0
+check-flat-timing-fault: $(if $(filter place,$(CHECK_STAGE)),$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
 	mkdir -p $(PHYS_OUT)/faults/flat_timing
-	sed 's/: 7.1428}/: 2.0}/' $(TOP_CHECK_SDC) > $(PHYS_OUT)/faults/flat_timing/fast_clock.sdc
-	grep -q ': 2.0}' $(PHYS_OUT)/faults/flat_timing/fast_clock.sdc
-	$(EXPECT) flat-timing-fast-clock fail "func slow setup" -- python3 $(PHYS)/flat_timing.py \
-	  --top-netlist $(PHYS_OUT)/views/cdec_top.v --part-netlist $(PHYS_OUT)/views/cdec_part.v \
-	  --sdc $(PHYS_OUT)/faults/flat_timing/fast_clock.sdc --modes func --corners slow --ideal --out $(PHYS_OUT)/faults/flat_timing/run
+	{ cat $(TOP_CHECK_SDC); echo '$(FLAT_FAULT)'; } > $(PHYS_OUT)/faults/flat_timing/slow_read.sdc
+	$(EXPECT) flat-timing-slow-read fail "func slow setup: worst -[0-9.]+ ns, .* u_part2/u_acc_mem0.u_macro/A_DOUT\[0\] to u_part2/" -- \
+	  python3 $(PHYS)/flat_timing.py --top-netlist $(TOP_FINAL_NETLIST) --part-netlist $(PART_FINAL_NETLIST) \
+	  $(if $(TOP_PARASITICS),--top-parasitics $(TOP_PARASITICS)) $(if $(PART_PARASITICS),--part-parasitics $(PART_PARASITICS)) \
+	  --sdc $(PHYS_OUT)/faults/flat_timing/slow_read.sdc --part-sdc $(PART_CHECK_SDC) $(FLAT_CLOCKS) \
+	  --modes func --corners slow --out $(PHYS_OUT)/faults/flat_timing/run

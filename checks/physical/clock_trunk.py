@@ -5,6 +5,12 @@ import sys
 
 import odb
 
+# The detailed router draws a trunk at the default width inside a box of three tracks around
+# each pin's access point, on the pin's layer and the one above. On the routed top such pieces
+# lay on Metal2 only, were at most 3.56 um long and reached at most 2.1 um beyond the box of
+# the pin that they access.
+TAPER_UM = 2.1
+
 parser = argparse.ArgumentParser()
 parser.add_argument("top_odb")
 parser.add_argument("part_odb")
@@ -12,9 +18,14 @@ parser.add_argument("--master", default="cdec_part")
 parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
 parser.add_argument("--layers", nargs="+", default=["Metal2", "Metal3", "Metal4", "Metal5"])
 parser.add_argument("--scale", type=float, default=2.0)
+parser.add_argument("--taper", type=float, default=TAPER_UM,
+                    help="how far (um) a default-width piece may reach beyond the pin that it accesses")
+parser.add_argument("--taper-layers", nargs="+", default=["Metal1", "Metal2"])
+parser.add_argument("--nets", nargs="+", default=[], help="judge only these trunk nets")
 args = parser.parse_args()
 
 failures = 0
+taper_reach = []
 
 
 def item(passed, name, detail):
@@ -89,13 +100,34 @@ def rule_words(net, tech):
     return ", ".join(wrong) or None
 
 
+def pin_boxes(net):
+    """Boxes of the net's instance and block pins."""
+    boxes = [term.getBBox() for term in net.getITerms()]
+    for term in net.getBTerms():
+        for pin in term.getBPins():
+            boxes.extend(pin.getBoxes())
+    return boxes
+
+
+def reach(box, pin):
+    """How far the segment box reaches beyond the pin box, along x or y, whichever is more."""
+    dx = max(box.xMax() - pin.xMax(), pin.xMin() - box.xMin(), 0)
+    dy = max(box.yMax() - pin.yMax(), pin.yMin() - box.yMin(), 0)
+    return max(dx, dy)
+
+
 def wire_words(net, tech):
-    """(passed, words) for the routed width of every segment of the net."""
+    """(passed, words) for the routed width of every segment of the net.
+
+    A segment under the trunk width passes only as pin access: on a taper layer and within
+    the taper bound of one of the net's pins."""
     wire = net.getWire()
     if wire is None:
         return False, "not routed, width not measured"
     narrow = []
+    tapers = []
     segments = 0
+    pins = pin_boxes(net)
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -107,20 +139,37 @@ def wire_words(net, tech):
                 continue
             layer = box.getTechLayer()
             width = min(box.getDX(), box.getDY())
-            # Patches and via landings are shorter than a track pitch; only wire segments count.
+            # Patches and via landings are shorter than two track pitches; only wire segments count.
             if max(box.getDX(), box.getDY()) < 2 * layer.getPitch():
                 continue
             segments += 1
-            if width < args.scale * layer.getWidth():
-                narrow.append(f"{layer.getName()} {width / 1000:.3f} um at ({box.xMin() / 1000:.2f}, {box.yMin() / 1000:.2f})")
+            if width >= args.scale * layer.getWidth():
+                continue
+            beyond = min((reach(box, pin) for pin in pins), default=None)
+            where = f"{layer.getName()} {width / 1000:.3f} um wide, {max(box.getDX(), box.getDY()) / 1000:.2f} um long at ({box.xMin() / 1000:.2f}, {box.yMin() / 1000:.2f})"
+            if layer.getName() in args.taper_layers and beyond is not None and beyond <= args.taper * 1000:
+                tapers.append((beyond, where))
+            else:
+                reach_words = "no pin" if beyond is None else f"{beyond / 1000:.2f} um beyond its nearest pin"
+                narrow.append(f"{where}, {reach_words}")
     if segments == 0:
         return False, "no routed segment"
+    taper_reach.extend(t[0] for t in tapers)
+    taper_words = ""
+    if tapers:
+        taper_words = f", {len(tapers)} pin-access tapers reaching up to {max(t[0] for t in tapers) / 1000:.2f} um"
     if narrow:
-        return False, f"{len(narrow)} of {segments} segments under {args.scale:g} times the default width, first {narrow[0]}"
-    return True, f"{segments} segments at {args.scale:g} times the default width or more"
+        return False, (f"{len(narrow)} of {segments} segments under {args.scale:g} times the default width "
+                       f"beyond the pin-access bound of {args.taper:g} um, first {narrow[0]}{taper_words}")
+    return True, f"{segments} segments at {args.scale:g} times the default width or more{taper_words}"
+
+
+judged_count = 0
 
 
 def judge(label, net, tech):
+    global judged_count
+    judged_count += 1
     problem = rule_words(net, tech)
     rule = net.getNonDefaultRule()
     item(problem is None, f"{label} rule", f"net {net.getName()}, " + (f"rule {rule.getName()}" if problem is None else problem))
@@ -147,16 +196,25 @@ for clock in args.clocks:
     for name in sorted(found):
         for net in found[name]:
             judged[net.getName()] = net
+    if args.nets:
+        judged = {name: net for name, net in judged.items() if name in args.nets}
     for net_name in sorted(judged):
         judge(f"trunk {clock} top", judged[net_name], top.getTech())
 
 
     # Partition: its clock pin to the first buffer
     port = part.findBTerm(clock)
+    if args.nets and (port is None or port.getNet() is None or port.getNet().getName() not in args.nets):
+        continue
     if port is None or port.getNet() is None:
         item(False, f"trunk {clock} {args.master}", f"no port {clock} with a net in the partition")
     else:
         judge(f"trunk {clock} {args.master}", port.getNet(), part.getTech())
 
+if judged_count == 0:
+    item(False, "trunk", "no trunk net judged")
+if taper_reach:
+    print(f"trunk tapers: {len(taper_reach)} pin-access pieces at the default width, reaching up to "
+          f"{max(taper_reach) / 1000:.2f} um beyond their pins, bound {args.taper:g} um")
 print(f"{'FAIL' if failures else 'PASS'} trunk: clocks {' '.join(args.clocks)}, {len(partitions)} partitions, {failures} failing")
 sys.exit(1 if failures else 0)

@@ -50,10 +50,9 @@ foreach port {clk ring_clk} {
   puts "clock trunk $port: [dict size $trunk] nets to the partitions"
 }
 
-# Near and far partitions
-# With the trunk rule the far partitions' clock pins arrive about 0.23 ns before the near
-# ones, since the tree builder balanced them on default wires. Buffers put in series before
-# each early pin, on the trunk rule too, bring it within 0.08 ns of the latest.
+# Partition clock pins and the band's registers
+# A partition's flops sit its view's insertion delay behind its pin, so that is added to the
+# pin for the skew against the band's registers.
 proc pin_arrival {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set latest 0.0
@@ -65,40 +64,127 @@ proc pin_arrival {pin_name} {
   return $latest
 }
 
-set partitions {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "cdec_part"} {
-    lappend partitions [$inst getName]
+proc report_partition_clocks {} {
+  set partitions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "cdec_part"} {
+      lappend partitions [$inst getName]
+    }
   }
-}
-set tolerance 0.08e-9
-set added {}
-foreach clock_pin {clk ring_clk} {
-  for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
+  sta::worst_slack_cmd max
+  foreach clock_pin {clk ring_clk} {
     set arrivals {}
     foreach part $partitions {
-      dict set arrivals $part [pin_arrival $part/$clock_pin]
+      lappend arrivals [pin_arrival $part/$clock_pin]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set early [dict filter $arrivals script {part arrival} {expr {$latest - $arrival > $tolerance}}]
-    if {[dict size $early] == 0} {
-      break
+    set registers {}
+    foreach pin [all_registers -clock $clock_pin -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {$master ne "cdec_part" && ![string match RM_* $master]} {
+        lappend registers [pin_arrival [get_full_name $pin]]
+      }
     }
-    foreach part [dict keys $early] {
-      set box [[[ord::get_db_block] findInst $part] getBBox]
-      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMax]]]
-      set pin [get_pins $part/$clock_pin]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-        -location $location -buffer_name trunk_delay_${part}_${clock_pin}_$round -net_name trunk_delay_net_${part}_${clock_pin}_$round
-      assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $pin]]
-      dict incr added $part/$clock_pin
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "partition clock %s: pins %s ns, spread %.3f ns" $clock_pin \
+      [join [lmap arrival $arrivals {format %.3f [expr {$arrival * 1e9}]}] " "] [expr {$spread * 1e9}]]
+    if {[llength $registers]} {
+      set mean [expr {[::tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      puts [format "partition clock %s: %d band registers %.3f to %.3f ns, mean %.3f ns" $clock_pin [llength $registers] \
+        [expr {[tcl::mathfunc::min {*}$registers] * 1e9}] [expr {[tcl::mathfunc::max {*}$registers] * 1e9}] [expr {$mean * 1e9}]]
     }
   }
 }
-puts "partition clock buffers: $added"
+# Band against the partitions
+# The tree builder does not time the trees it builds under -clk_nets (CTS-0179, no paths), so it
+# cannot weigh the partitions' insertion delay. Buffers go in after each band buffer instead,
+# until its registers' mean arrival at the slow corner is within 0.05 ns of the partitions'
+# flops, that is their pins plus the insertion delay of the partition's timing view.
+proc insertion {lib_file pin_name} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin_name\")" $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $text $start]
+    regexp -start $at {values\("([0-9.]+)"\)} $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-9}]
+}
+
+proc band_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {![string match RM_* [[$inst getMaster] getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+set part_lib [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *cdec_part_slow.lib]
+set block [ord::get_db_block]
+foreach clock_pin {clk ring_clk} {
+  set delay [insertion $part_lib $clock_pin]
+  set bands {}
+  foreach net [$block getNets] {
+    if {[string match clock_band_${clock_pin}_*_net [$net getName]]} {
+      lappend bands [$net getName]
+    }
+  }
+  set added {}
+  for {set round 0} {$round < 24} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set pins 0.0
+    set parts [get_cells -filter "ref_name == cdec_part" *]
+    foreach part $parts {
+      set pins [expr {$pins + [pin_arrival [get_full_name $part]/$clock_pin]}]
+    }
+    set target [expr {$pins / [llength $parts] + $delay}]
+    set early {}
+    foreach band $bands {
+      set sum 0.0
+      set registers [band_registers [$block findNet $band]]
+      foreach pin $registers {
+        set sum [expr {$sum + [pin_arrival $pin]}]
+      }
+      set mean [expr {$sum / [llength $registers]}]
+      if {$round == 0 || $mean < $target - 0.05e-9} {
+        puts [format "band %s: %d registers, mean %.3f ns against %.3f ns" $band [llength $registers] [expr {$mean * 1e9}] [expr {$target * 1e9}]]
+      }
+      if {$mean < $target - 0.05e-9} {
+        lappend early $band
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach band $early {
+      set driver [[$block findNet $band] getFirstOutput]
+      set location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $band -location $location \
+        -buffer_name ${band}_delay_$round -net_name ${band}_delay_net_$round
+      dict incr added $band
+    }
+  }
+  puts "band delay buffers $clock_pin: $added"
+}
+
 estimate_parasitics -placement
+report_partition_clocks
 
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -113,6 +199,9 @@ source $::env(PROJECT_ROOT)/flow/lib/macro_hold.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+set ::mode_sdc $::env(TOP_SDC)
+source $::env(PROJECT_ROOT)/flow/lib/shift_hold.tcl
+
 detailed_placement
 check_placement
 global_connect
@@ -122,8 +211,4 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Partition clock pins as built
-foreach clock_pin {clk ring_clk} {
-  foreach part $partitions {
-    puts [format "partition clock %s/%s: %.3f ns" $part $clock_pin [expr {[pin_arrival $part/$clock_pin] * 1e9}]]
-  }
-}
+report_partition_clocks

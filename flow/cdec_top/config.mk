@@ -50,13 +50,14 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most. The
-# partitions' clock pins are sinks with the insertion delay of their timing views.
+# The kit's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most. Each clock
+# reaches the partitions through an H-tree of placed buffers (clock_tree.tcl), and the tree
+# builder makes the band's trees below it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/lib/macro_clocks.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cdec_top/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cdec_top/clock.tcl
 

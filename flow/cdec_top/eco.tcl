@@ -155,12 +155,12 @@ if {"clock" in $::env(ECO_STEPS)} {
   puts "eco: $split clock nets split, $slow_edges of them for slow edges"
 }
 
-# Partitions against the top's registers
-# The trunk rule's wide wires make the partitions' clock pins 0.3 to 0.6 ns earlier once
-# extracted than the tree builder and the placement estimate had them, while the top's
-# registers stay near 4 ns at the slow corner. A partition's own flops sit its view's
-# insertion delay behind its pin, so each pin gets buffers on the trunk rule until pin plus
-# insertion meets the registers' mean arrival, within 0.05 ns.
+# Clock trims from the extracted wires
+# The H-tree matches the partitions' clock pins by construction and the tree stage has set the
+# band against the partitions' flops, so here only small steps are taken. A pin more than
+# 0.03 ns before the latest gets its tap buffer in the smaller size that brings it nearest, and
+# a band tree whose registers' mean arrival is more than 0.1 ns before the partitions' flops
+# (pin plus the insertion delay of the timing view) gets one buffer after its band buffer.
 proc insertion {lib_file pin_name} {
   set handle [open $lib_file]
   set text [read $handle]
@@ -175,53 +175,91 @@ proc insertion {lib_file pin_name} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-9}]
 }
 
+# Latest arrival over the loaded corners, which is the slow one
 proc slow_arrival {pin_name} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-  return [dict get [lindex [dict values $times] 0] slow]
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return $latest
+}
+
+proc band_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {![string match RM_* [[$inst getMaster] getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
 }
 
 if {"balance" in $::env(ECO_STEPS)} {
   set part_lib [lsearch -inline $::env(SLOW_LIBS) *cdec_part_slow.lib]
-  set partition_names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "cdec_part"} {
-      lappend partition_names [$inst getName]
+  sta::worst_slack_cmd max
+  foreach clock_pin {clk ring_clk} {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "cdec_part"} {
+        dict set arrivals [$inst getName] [slow_arrival [$inst getName]/$clock_pin]
+      }
     }
-  }
-  foreach clock_pin {clk} {
-    set delay [insertion $part_lib $clock_pin]
-    set registers [dict get [::clock_arrival::latencies {cdec_part RM_IHPSG13_1P_256x64_c2_bm_bist}] $clock_pin]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set sum 0.0
-    dict for {pin corners} $registers {
-      set sum [expr {$sum + [dict get $corners slow]}]
-    }
-    set target [expr {$sum / [dict size $registers] - $delay}]
-    set added {}
-    for {set round 0} {$round < 16} {incr round} {
-      sta::worst_slack_cmd max
-      set early {}
-      foreach part $partition_names {
-        if {[slow_arrival $part/$clock_pin] < $target - 0.05e-9} {
-          lappend early $part
+    dict for {part arrival} $arrivals {
+      set sum [expr {$sum + $arrival}]
+      set tap [[[[$block findInst $part] findITerm $clock_pin] getNet] getFirstOutput]
+      set master [[[$tap getInst] getMaster] getName]
+      puts [format "eco: %s/%s at %.3f ns, tap %s %s" $part $clock_pin [expr {$arrival * 1e9}] [[$tap getInst] getName] $master]
+      if {$latest - $arrival > 0.03e-9} {
+        # The smaller size that brings the pin nearest the latest one, without passing it
+        set name [[$tap getInst] getName]
+        set best [list [expr {$latest - $arrival}] $master]
+        foreach size {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+          replace_cell [get_cells $name] $size
+          sta::worst_slack_cmd max
+          set gap [expr {$latest - [slow_arrival $part/$clock_pin]}]
+          if {$gap > -0.01e-9 && $gap < [lindex $best 0]} {
+            set best [list $gap $size]
+          }
         }
-      }
-      if {[llength $early] == 0} {
-        break
-      }
-      foreach part $early {
-        set box [[$block findInst $part] getBBox]
-        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMax]]]
-        set pin [get_pins $part/$clock_pin]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-          -location $location -buffer_name eco_trunk_${part}_${clock_pin}_$round -net_name eco_trunk_net_${part}_${clock_pin}_$round
-        assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $pin]]
-        dict incr added $part
+        replace_cell [get_cells $name] [lindex $best 1]
+        puts [format "eco: tap %s to %s, %.3f ns before the latest pin" $name [lindex $best 1] [expr {[lindex $best 0] * 1e9}]]
       }
     }
-    puts [format "eco: %s registers at %.3f ns, partition pins aimed at %.3f ns, buffers %s" $clock_pin \
-      [expr {($target + $delay) * 1e9}] [expr {$target * 1e9}] $added]
-    foreach part $partition_names {
-      puts [format "eco: %s/%s at %.3f ns" $part $clock_pin [expr {[slow_arrival $part/$clock_pin] * 1e9}]]
+    set target [expr {$sum / [dict size $arrivals] + [insertion $part_lib $clock_pin]}]
+    foreach net [$block getNets] {
+      if {![string match clock_band_${clock_pin}_*_net [$net getName]]} {
+        continue
+      }
+      set registers [band_registers $net]
+      set total 0.0
+      foreach pin $registers {
+        set total [expr {$total + [slow_arrival $pin]}]
+      }
+      set mean [expr {$total / [llength $registers]}]
+      puts [format "eco: band %s, %d registers at %.3f ns against the partitions' flops at %.3f ns" \
+        [$net getName] [llength $registers] [expr {$mean * 1e9}] [expr {$target * 1e9}]]
+      if {$mean < $target - 0.1e-9} {
+        set location [lmap value [[[$net getFirstOutput] getInst] getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+          -buffer_name [$net getName]_eco -net_name [$net getName]_eco_net
+        puts "eco: one buffer after [$net getName]"
+      }
     }
   }
 }

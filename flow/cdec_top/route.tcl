@@ -57,3 +57,10 @@ foreach blockage [$block getBlockages] {
 # line buffer, so every horizontal wire past one runs in the strip below it, on Metal3 and
 # Metal5 alone.
 set_global_routing_layer_adjustment Metal3 0.3
+
+# Clock trunks on Metal3 to Metal5
+# A net between two trunk buffers clocks no register, so the global router counts it as a
+# non-leaf clock net and keeps it to these layers, with a via stack down to each buffer's pin.
+# Metal2 is then left to the pin access, where the detailed router narrows the trunk rule to
+# the default width.
+set_routing_layers -clock Metal3-Metal5
