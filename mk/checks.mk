@@ -10,8 +10,12 @@ XPROP_RTL ?= $(ROOT)/rtl
 LATENCY_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
 BIST_TOP_NETLIST ?= $(ROOT)/build/flow/cdec_top/synth/cdec_top.v
 BIST_PART_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
-RANDOM_START_SEEDS ?= 1-40
+RANDOM_START_SEEDS ?= 1-200
+RANDOM_START_NETLIST_SEEDS ?= 1-40
 RANDOM_START_TESTS ?= bist_busy workload
+RANDOM_START_TOP_NETLIST ?= $(ROOT)/build/flow/cdec_top/synth/cdec_top.v
+RANDOM_START_PART_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
+RANDOM_START_JOBS ?= 8
 
 .PHONY: check-all check-faults check-scan check-scan-fault check-xprop check-xprop-fault \
 	check-latency check-latency-fault check-bist-netlist check-bist-netlist-fault check-random-start \
@@ -48,15 +52,13 @@ check-bist-netlist:
 check-bist-netlist-fault:
 	$(ROOT)/checks/bist/fault.sh $(BIST_TOP_NETLIST) $(BIST_PART_NETLIST) $(CHECKS_OUT)/bist_fault
 
-# RTL bench from random starts, judged with a falling edge on every synchronized reset (seed 2 always runs)
+# The bench from random starts on the RTL and the synthesized netlists (start 2 and all ones always run)
 check-random-start:
-	$(ROOT)/checks/random_start/run.sh --seeds $(RANDOM_START_SEEDS) --tests "$(RANDOM_START_TESTS)" --jobs 8 \
-	  $(CHECKS_OUT)/random_start
+	$(ROOT)/checks/random_start/run.sh --seeds $(RANDOM_START_SEEDS) --netlist-seeds $(RANDOM_START_NETLIST_SEEDS) \
+	  --tests "$(RANDOM_START_TESTS)" --jobs $(RANDOM_START_JOBS) \
+	  --netlists $(RANDOM_START_TOP_NETLIST) $(RANDOM_START_PART_NETLIST) $(CHECKS_OUT)/random_start
 
-# Judged without the edge, the bench fails from starts 30 and 40, and a run cut by its time limit is no pass
+# Clock gates that stay shut in reset, planted in a copy by patch and synthesized, must fail on both benches
 check-random-start-fault:
-	$(ROOT)/checks/physical/expect.sh random-start-plain fail "plain bench:.* bist_busy:30 .*bist_busy:40$$" -- \
-	  $(ROOT)/checks/random_start/run.sh --plain --seeds 28-40 --tests bist_busy --jobs 8 $(CHECKS_OUT)/random_start/fault_plain
-	$(ROOT)/checks/physical/expect.sh random-start-time-out fail "plain:bist_busy:1 \(time-out after 0.05 s\)" -- \
-	  $(ROOT)/checks/random_start/run.sh --plain --seeds 1 --tests bist_busy --limit 0.05 --jobs 8 \
-	  $(CHECKS_OUT)/random_start/fault_time_out
+	$(ROOT)/checks/random_start/fault.sh --seeds $(RANDOM_START_SEEDS) --netlist-seeds $(RANDOM_START_NETLIST_SEEDS) \
+	  --jobs $(RANDOM_START_JOBS) $(CHECKS_OUT)/random_start_fault
