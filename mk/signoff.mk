@@ -1,18 +1,28 @@
 # Both levels rebuilt from the sources, signed off, checked and handed off (hours, outside CI)
 
 SIGNOFF_OUT := $(ROOT)/build/signoff
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 PART_SIGNED := $(SIGNOFF_OUT)/cdec_part
 TOP_SIGNED := $(SIGNOFF_OUT)/cdec_top
 
 .PHONY: signoff signoff-part-build signoff-top-build signoff-part signoff-top signoff-checks signoff-physical
 
-# The partition must build, since the top and every check read it. After that every
-# step runs even when an earlier one failed, and the target fails at the end.
+# The partition must build, since the top and every check read it. Its sign-off runs while the
+# top builds, and the top's waits for it. After that every step runs even when an earlier one
+# failed, and the target fails at the end. SIGNOFF_FLAGS goes to both sign-off runs (--record).
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@$(MAKE) --no-print-directory signoff-part-build || { echo "FAIL signoff: cdec_part did not build"; exit 1; }; \
 	failed=""; \
-	for step in signoff-part signoff-top-build signoff-top signoff-checks signoff-physical handoff; do \
+	echo "signoff: signoff-part, beside signoff-top-build"; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory signoff-part > $(SIGNOFF_OUT)/signoff-part.log 2>&1 & part=$$!; \
+	echo "signoff: signoff-top-build"; \
+	$(MAKE) --no-print-directory signoff-top-build || failed="$$failed signoff-top-build"; \
+	wait $$part || failed="$$failed signoff-part"; \
+	tail -3 $(SIGNOFF_OUT)/signoff-part.log; \
+	for step in signoff-top signoff-checks signoff-physical handoff; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -30,7 +40,7 @@ signoff-part-build: clean-part
 	$(MAKE) --no-print-directory part-final-views
 
 signoff-part:
-	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS)
+	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Top, to GDS on the partition's final views
 signoff-top-build: clean-top
@@ -44,7 +54,7 @@ signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-final-views
 
 signoff-top:
-	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS)
+	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final databases and netlists
 # The BIST run with an injected fail goes into the hand-off's log too, so it reads the same netlists.

@@ -127,6 +127,14 @@ foreach net_name {VDD VSS} {
     }
   }
   set lower [lsort -unique $lower]
+
+  # A second run, as in the ECO, empties the first run's wire of vias. An empty wire is written
+  # to the DEF as a bare ROUTED statement, which the GDS merge cannot read.
+  foreach wire [$net getSWires] {
+    if {[llength [$wire getWires]] == 0} {
+      odb::dbSWire_destroy $wire
+    }
+  }
   set wire [odb::dbSWire_create $net ROUTED]
   set sites {}
   set placed {}
