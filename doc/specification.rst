@@ -417,10 +417,11 @@ halves in line, so that a lane's accumulator bits, coefficient bits and multipli
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition is 1,690 by 514.08 um. The height was set from the measured cell area of the trial netlist
-so that the standard cells fill 52% of the core left by the macros once the clock tree, hold cells and
-repair are in (49.0% at placement, 52.1% after the tree and 52.4% after global routing, run record Partition,
-clock tree and global route). It is fixed at RTL freeze.
+The partition is 1,690 by 521.64 um, the outline that 52% utilization gives for the cell area at RTL freeze
+(242,542 um² of standard cells over 52%, plus the macros). The rebuilt partition, with the test ports'
+buffers and fanout trees built at placement rather than in the post-route ECO, placed at 47.9%, reached 51.0%
+after the tree and 51.4% after global routing, and ends at 51.5% (run record Partition rebuild at the
+die-area goal).
 
 .. list-table::
    :header-rows: 1
@@ -432,33 +433,37 @@ clock tree and global route). It is fixed at RTL freeze.
      - Row
    * - ``u_acc_mem0``
      - MX
-     - 12.08, 7.56
+     - 12.08, 3.78
      - south, pins facing north
    * - ``u_acc_mem1``
      - MX
-     - 974.96, 7.56
+     - 974.96, 3.78
      - south, pins facing north
    * - ``u_coef_mem0``
      - R0
-     - 10.98, 387.74
+     - 10.98, 395.30
      - north, pins facing south
    * - ``u_coef_mem1``
      - R0
-     - 895.62, 387.74
+     - 895.62, 395.30
      - north, pins facing south
 
-The core is inset from the die by 9.6 um at the sides and two rows (7.56 um) at the south and north, and the
-macros stand on the core edges, centred on the spines and snapped to the 0.48 um site. A keep-out of 4 um
-around each macro holds cells off its edges.
+The core is inset from the die by 9.6 um at the sides, one row (3.78 um) at the south edge, where only the
+21 column pins stand, and two rows (7.56 um) at the north edge with the other 141 pins. The macros stand on
+the core edges, centred on the spines and snapped to the 0.48 um site. A keep-out of 4 um around each macro
+holds cells off its edges.
 The width comes from the north row. Two coefficient memories of 784.48 um and a 100 um spine take 1,669 um,
 and the insets bring that to 1,690 um. The accumulator memories (702.83 um) are 81.65 um narrower, so with
 the outer edges about in line the south spine is 260 um wide. The height is the two macros (136.97 and
-118.78 um), a channel of 243 um (132 rows of the core in all) and the insets, which gives 514.08 um.
+118.78 um), a channel of 254.55 um (135 rows of the core in all) and the insets, which gives 521.64 um.
 
 The channel height is set by the cell area. Before any netlist existed we planned about 240,000 um² of
 cells at 52%, or 16 um² for each of the 15,000 planned cells. The trial netlist synthesized to 14,899 cells
 and was placed as 16,253, and a first outline of 491.4 um placed at 51.8% before the tree, which would have
-ended well above 52%. The outline was grown to 514.08 um so that the final figure lands at 52%.
+ended well above 52%. An outline of 514.08 um ended at 52.4% after global routing and at 53.3% once the
+post-route ECO had added the test ports' buffers and fanout trees (259 buffers). These now come at
+placement, and the outline is the die-area goal's, 521.64 um. The second row off the south edge went to
+the core, so that the cells fill 51.5% of it at the end.
 
 The channel holds the lanes, lanes 0 and 1 under the west pair and lanes 2 and 3 under the east pair, each
 lane between the halves of its two macros. The capture flops of each macro are placed by script along its

@@ -277,13 +277,20 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 
-# Hold
-# In func mode only: read_sdc adds to the constraints in force, so another mode's exceptions
-# cannot be swapped in within one session. The worst hold paths of the routed top are the
-# same in every mode (the line buffers' inputs), and the final timing and sign-off judge all.
+# Hold, in func and then in shift
+# read_sdc adds to the constraints in force, so shift keeps func's cuts between the clocks,
+# which only leaves hold paths out. Shift frees the scan inputs, whose paths into the
+# partitions came out 2 ps from a miss at the fast corner when only func was repaired.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
+set ::SIGNOFF_MODE shift
+read_sdc $::env(TOP_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
+set ::SIGNOFF_MODE func
+read_sdc $::env(TOP_SDC)
 
 # Setup again, since the hold cells take from it
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
