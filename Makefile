@@ -274,13 +274,16 @@ top-route-timing:
 	$(call top_routed_timing,$(call results,cdec_top)/5_route.odb,$(call results,cdec_top)/eco_before.spef,$(BUILD)/cdec_top/routed)
 
 # ECO on the routed top, written as the flow's 6_1_fill.odb; top-route-timing writes its parasitics.
-# The hold margin covers the final extraction, which put a rerouted line-buffer input 0.17 ns
-# below the ECO's own estimate. A second round from the ECO's output did not route.
+# The hold margin covers most of the final extraction's move from the ECO's own figures, once
+# the clock trunks and split clock nets are routed again (up to 0.15 ns). A margin of 0.25 ns
+# took over 2,300 hold buffers and stopped at the line buffers' address inputs. Scan inputs into
+# the partitions, which moved from 0.15 to 0.002 ns, get delay cells up to SCAN_HOLD_MARGIN in
+# shift. A second round from the ECO's output did not route.
 TOP_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' $(ROOT)/flow/cdec_top/config.mk)
 
 top-eco:
 	@test -f $(call results,cdec_top)/eco_before.spef || { echo "top-eco: run top-route-timing first"; exit 1; }
-	THREADS=8 RESULTS=$(call results,cdec_top) REPORTS=$(call reports,cdec_top) HOLD_MARGIN=0.15 \
+	THREADS=8 RESULTS=$(call results,cdec_top) REPORTS=$(call reports,cdec_top) HOLD_MARGIN=0.15 SCAN_HOLD_MARGIN=0.35 \
 	  ECO_ODB=$(call results,cdec_top)/5_route.odb ECO_SPEF=$(call results,cdec_top)/eco_before.spef \
 	  ECO_STEPS="clock balance" \
 	  SLOW_LIBS="$(call corner_libs,slow,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_slow.lib" \

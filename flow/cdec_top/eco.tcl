@@ -278,16 +278,46 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 
 # Hold, in func and then in shift
-# read_sdc adds to the constraints in force, so shift keeps func's cuts between the clocks,
-# which only leaves hold paths out. Shift frees the scan inputs, whose paths into the
-# partitions came out 2 ps from a miss at the fast corner when only func was repaired.
+# read_sdc adds to the constraints in force, so func's exceptions between the clocks are taken
+# out before shift is read. Shift frees the scan inputs, whose paths into the partitions' ring_clk
+# chains came out 2 ps from a miss at the fast corner when only func was repaired, and 9 ps past
+# it when func's cuts stayed in force during the shift repair.
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
+unset_path_exceptions -from [get_clocks clk] -to [get_clocks ring_clk]
+unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 set ::SIGNOFF_MODE shift
 read_sdc $::env(TOP_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# Scan inputs into the partitions
+# Their hold follows the top registers' mean arrival, through the input delay, and the
+# partition's clock pin, and the final extraction moves both: one such path kept 0.15 ns
+# here and 2 ps after extraction. They have tens of ns of setup in shift and a bound of a
+# ring_clk period in func, so each gets delay cells at the partition's pin until it holds
+# SCAN_HOLD_MARGIN in shift.
+set scan_cells 0
+foreach pin [get_pins -quiet u_part*/scan_in*] {
+  set pin_name [get_full_name $pin]
+  for {set k 0} {$k < 3} {incr k} {
+    set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $::env(SCAN_HOLD_MARGIN)} {
+      break
+    }
+    set slash [string last / $pin_name]
+    set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 4000}]]] \
+      -buffer_name scan_hold_$scan_cells -net_name scan_hold_net_$scan_cells
+    incr scan_cells
+  }
+}
+puts "eco: $scan_cells delay cells on scan inputs into the partitions"
+
 unset_case_analysis [get_ports {mbist_en test_mode scan_en}]
 set ::SIGNOFF_MODE func
 read_sdc $::env(TOP_SDC)
