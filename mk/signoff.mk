@@ -39,7 +39,9 @@ signoff-part-build: clean-part
 	$(MAKE) --no-print-directory part-final
 	$(MAKE) --no-print-directory part-final-views
 
+# The test cases, generated again for the comparison with the committed ones
 signoff-part:
+	python3 $(ROOT)/model/gen_cases.py --root $(ROOT)/build/rebuilt
 	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Top, to GDS on the partition's final views

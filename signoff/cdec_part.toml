@@ -104,3 +104,55 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the ring_clk flops to the clk flops"
+
+# Faults of the project's own checks
+# The scan check takes the partition alone (a top database of ""), since the top builds beside this run.
+[[fault]]
+name = "scan_enable_lost"
+build = "FAULT=enable ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"'"
+says = "chain  2: FAIL, pattern never arrives intact"
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "scan_flop_bypassed"
+build = "FAULT=skip ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"'"
+says = "cdec_part chains do not trace"
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "xprop_unreset_tuser"
+patch = "tests/faults/unreset_tuser.patch"
+command = "make check-xprop"
+says = "m_axis_tuser is 000000000000000X"
+
+[[fault]]
+name = "latency_late_result"
+build = "python3 tests/faults/late_result.py build/flow/cdec_part/synth/cdec_part.v"
+command = "make check-latency"
+says = "latency 11 cycles, expected 10"
+needs = ["build/flow/cdec_part/synth/cdec_part.v"]
+
+# The BIST and random-start benches read the top's netlist too, which top-synth writes when it is
+# missing or older than the RTL.
+[[fault]]
+name = "bist_open_dout"
+build = "python3 tests/faults/open_dout.py build/flow/cdec_part/synth/cdec_part.v"
+command = "make top-synth check-bist-netlist"
+says = "macros failing 88880"
+needs = ["build/flow/cdec_part/synth/cdec_part.v", "build/flow/cdec_top/synth/cdec_top.v"]
+
+# Both netlists are synthesized again from the patched RTL
+[[fault]]
+name = "random_start_gate_shut"
+patch = "tests/faults/clock_gate_shut_in_reset.patch"
+build = "make part-synth top-synth"
+command = "make top-synth check-random-start RANDOM_START_JOBS=4"
+says = "runs fail: rtl:"
+needs = ["build/flow/cdec_part/synth/cdec_part.v", "build/flow/cdec_top/synth/cdec_top.v"]
+
+# Test cases that model/gen_cases.py writes, generated again by make signoff
+[[rebuilt]]
+committed = "tests/cases/*/*"
+built = "build/rebuilt/tests/cases/*/*"

@@ -119,3 +119,42 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the ring_clk flops to the clk flops"
+
+# Faults of the project's own checks
+[[fault]]
+name = "tm2_close_strap"
+build = "$PYTHON_EXE tests/faults/tm2_close_strap.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
+command = "make check-tm2"
+says = "closest 4.000 um for 60.0 um"
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds"]
+
+[[fault]]
+name = "trunk_narrow"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb trunk clk --narrow clk"
+command = "make check-trunk"
+says = "FAIL trunk clk top wires: net clk, 1 of 1 segments under 2 times the default width"
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "channel_wide"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb move u_part3 5.0"
+command = "make check-channels"
+says = "FAIL channel u_part2-u_part3:"
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"]
+
+# Signoff's copies hold no sign-off results (layout/final.v, parasitics), so the slew and flat checks
+# read the flow's final netlists as at CHECK_STAGE=place, without wires and with ideal clocks. The SDC
+# sets no clock-path slew limit, so the slew fault adds one that no clock pin meets.
+[[fault]]
+name = "clock_slew_over_limit"
+build = "echo 'set_max_transition 0.02 -clock_path [all_clocks]' >> flow/sdc/cdec_top.sdc"
+command = "make check-clock-slew CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"
+says = "FAIL clock-slew cdec_top func slow clk: worst"
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"]
+
+[[fault]]
+name = "flat_slow_read"
+build = "echo 'set_assigned_delay -cell -from [get_pins u_part2/u_acc_mem0.u_macro/A_CLK] -to [get_pins {u_part2/u_acc_mem0.u_macro/A_DOUT[0]}] 8.0' >> flow/sdc/cdec_top.sdc"
+command = "make check-flat-timing CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"
+says = "1 failing endpoints, u_part2/u_acc_mem0.u_macro/A_DOUT[0] to u_part2/"
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"]

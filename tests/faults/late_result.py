@@ -28,10 +28,11 @@ if moved == 0:
     sys.exit(f"late_result: res_data is not used in {path}")
 
 # Late register bank on the port
-flops = ["  wire [63:0] res_data_early;"]
+flops = []
 for bit in range(64):
     flops.append(f"  sg13g2_dfrbpq_1 fault_late_result_{bit} (.CLK(clk), .D(res_data_early[{bit}]), "
                  f".Q(res_data[{bit}]), .RESET_B(rst_n));")
 
-open(path, "w").write(head + "\n".join(lines) + "\n" + "\n".join(flops) + tail)
+early = "\n  wire [63:0] res_data_early;"
+open(path, "w").write(head + early + "\n".join(lines) + "\n" + "\n".join(flops) + tail)
 print(f"late_result: {moved} uses of res_data moved to res_data_early, 64 flops in front of the port in {path}")
