@@ -42,19 +42,19 @@ SLEW_PARASITICS ?=
 endif
 PART_VIEWS ?= $(PART_RESULTS)
 
-.PHONY: check-physical check-tm2 check-trunk check-em check-ir-sum check-channels check-clock-slew check-flat-timing \
+.PHONY: check-physical check-tm2 check-trunk check-em check-ir-sum check-channels check-clock-slew check-clock-balance check-flat-timing \
 	check-physical-faults check-tm2-fault check-trunk-fault check-em-fault check-ir-sum-fault check-channels-fault \
-	check-clock-slew-fault check-flat-timing-fault
+	check-clock-slew-fault check-clock-balance-fault check-flat-timing-fault
 
 # Every check runs, and the target fails after the last one if any failed.
 check-physical:
-	@failed=""; for check in tm2 trunk em ir-sum channels clock-slew flat-timing; do \
+	@failed=""; for check in tm2 trunk em ir-sum channels clock-slew clock-balance flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL physical checks:$$failed"; exit 1; fi; echo "PASS physical checks"
 
 check-physical-faults:
-	@failed=""; for check in tm2 trunk em ir-sum channels clock-slew flat-timing; do \
+	@failed=""; for check in tm2 trunk em ir-sum channels clock-slew clock-balance flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-fault || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL physical faults missed:$$failed"; exit 1; fi; echo "PASS physical faults"
@@ -97,6 +97,25 @@ check-tm2-fault:
 	$(EXPECT) tm2-legal pass "" -- $(PYTHON_EXE) $(PHYS)/tm2_spacing.py $(PHYS_OUT)/faults/tm2/legal.gds --map $(LAYER_MAP)
 	$(EXPECT) tm2-violation fail "closest 4.000 um for 60.0 um" -- \
 	  $(PYTHON_EXE) $(PHYS)/tm2_spacing.py $(PHYS_OUT)/faults/tm2/violation.gds --map $(LAYER_MAP)
+
+# Clock arrival at the partitions' clock pins within 0.1 ns of each other, slow corner, final parasitics
+BALANCE_SPEF ?= $(TOP_RESULTS)/6_final.spef
+BALANCE_LIBS = $(PHYS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PART_VIEWS)/cdec_part_slow.lib
+balance = env EXTRA_TCL=$(1) ODB=$(TOP_ODB) SPEF=$(BALANCE_SPEF) SDC=$(TOP_CHECK_SDC) LIBS="$(BALANCE_LIBS)" BOUND=0.1 \
+	openroad -no_init -no_splash -exit $(PHYS)/clock_balance.tcl
+
+check-clock-balance:
+	@$(balance) 2>&1 | grep "clock-balance"; exit $${PIPESTATUS[0]}
+
+# A tap buffer 0.3 ns slow on partition 1's clk branch
+check-clock-balance-fault:
+	mkdir -p $(PHYS_OUT)/faults/balance
+	echo 'set_assigned_delay -cell -from [get_pins clock_trunk_clk_left_east_2/A] -to [get_pins clock_trunk_clk_left_east_2/X] 0.3' \
+	  > $(PHYS_OUT)/faults/balance/slow_tap.tcl
+	$(EXPECT) clock-balance-slow-tap fail "clock-balance clk: .*spread 0.[2-9]" -- \
+	  $(call balance,$(PHYS_OUT)/faults/balance/slow_tap.tcl)
 
 # Clock trunks at twice the default width and spacing
 check-trunk:
