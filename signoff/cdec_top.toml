@@ -158,3 +158,10 @@ build = "echo 'set_assigned_delay -cell -from [get_pins u_part2/u_acc_mem0.u_mac
 command = "make check-flat-timing CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"
 says = "1 failing endpoints, u_part2/u_acc_mem0.u_macro/A_DOUT[0] to u_part2/"
 needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"]
+
+[[fault]]
+name = "clock_balance_slow_tap"
+build = "echo 'set_assigned_delay -cell -from [get_pins clock_trunk_clk_left_east_2/A] -to [get_pins clock_trunk_clk_left_east_2/X] 0.3' >> flow/sdc/cdec_top.sdc"
+command = "make check-clock-balance"
+says = "FAIL clock-balance clk:"
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.spef", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part_slow.lib"]
