@@ -5,7 +5,8 @@ The plan was reviewed before design work began by working concrete cases through
 budgets. Rows 1 to 10 are the faults found then. Rows 11 to 13 come from a second reading of the corrected
 plan, and each of them also held for the plan as it stood. Rows 14 to 21 come from a review of the taller
 north band in the same way, by working cases through the changed floorplan and its power grid on the placed
-databases. Rows 15 to 18 held for the first floorplan as well. The specification includes every fix. A row stays
+databases. Rows 15 to 18 held for the first floorplan as well. Rows 22 to 27 come from the first complete sign-off
+of both levels and from probes of the RTL against the interface specification. The specification includes every fix. A row stays
 planned until its test or run has passed on the current design. The status is that of the commit
 named in the README.
 
@@ -139,7 +140,8 @@ named in the README.
      - Each 80 um TopMetal2 cap overlapped the next cap of the other net by 4.4 um, in 32 places, which
        shorts VDD to VSS. The project's TM2.bR check merges TopMetal2 before it measures and cannot see it.
      - high
-     - Caps of 60 um, each still across a full strap of its own net, at least 15.6 um from the other net's.
+     - Caps of 60 um, each still across a full strap of its own net, at least 15.6 um from the other net's,
+       later replaced by edge buses (row 22).
      - LVS of the top, a spacing scan of the TopMetal2 boxes by net at the floorplan
      - no two boxes of different nets closer than 5 um at the floorplan; LVS of the top passes
    * - 16
@@ -155,7 +157,7 @@ named in the README.
      - high
      - Rows keep 4 um off the partitions.
      - row check at the floorplan, the top's IR run
-     - no row within 4 um of a partition at the floorplan; the top's IR run passes, but EM on 26 rail segments of the band's first rows fails (up to 152%)
+     - no row within 4 um of a partition at the floorplan; the top's IR run and EM check pass (row 22)
    * - 18
      - The south strip had no supply path but the channels' rails, and the column port buffers under
        partition 3 lost most of VDD in an estimate.
@@ -171,7 +173,7 @@ named in the README.
      - The trunk check reads the final database and fails on a trunk net below twice the default width and
        spacing.
      - check-trunk on the final database
-     - every trunk net carries the rule; 159 of 772 routed segments are at the default width on Metal2 at buffer pins (fails, listed)
+     - every trunk net carries the rule, and only pin-access tapers are narrower (row 25); check-trunk passes
    * - 20
      - The plan's figures for the band (height sum, cell share, the power grid's description) were those of
        the first floorplan.
@@ -185,4 +187,53 @@ named in the README.
      - West pins between 545 and 785 um.
      - the floorplan check (pin sides)
      - fixed at the floorplan
-
+   * - 22
+     - Each 60 um TopMetal2 cap landed on one band strap only, so a stub's 5 to 6 mA came down a single
+       strap, and the first rows' Metal1 rails carried the neighbouring straps' share sideways, at up to 152%
+       of the EM limit.
+     - high
+     - Two 10 um TopMetal2 edge buses across every band strap above the partitions take every stub.
+     - check-em on the top's sign-off currents
+     - passed: top Metal1 at most 66% of the limit (run record Top rebuild and sign-off)
+   * - 23
+     - A flip-flop behind a clock gate that stays shut through reset kept its start value in gate-level
+       simulation, where a clear held from time zero acts only on its edge. Partition 3's BIST collar kept
+       ``BIST_EN`` at 1 from the top's random start 2, and row 0 of that partition was wrong.
+     - high
+     - Every clock gate takes its block's synchronized reset and is open while it is asserted.
+     - the top's gatesim, check-random-start (plain bench, RTL and synthesized netlists)
+     - passed: the top's gatesim 24 of 24, check-random-start 484 of 484 runs
+   * - 24
+     - The partition's post-route ECO added the test ports' buffers and fanout trees, which took it to 53.3%
+       of its core against 52%, and its hold repair left 11 ps.
+     - medium
+     - The test ports' buffers and trees are built at placement, hold is repaired in shift too, and the
+       outline is the die-area goal's, 1,690 by 521.64 um.
+     - the partition's sign-off run and census
+     - 51.5%, hold +0.031 ns, SIGNOFF PASS (run record Partition rebuild at the die-area goal)
+   * - 25
+     - The tree builder balanced the partitions' clock pins against its estimate, and the ECO's chains of
+       6 to 9 buffers left partition 0 0.23 ns late once extracted. 159 trunk segments were at the default
+       width on Metal2.
+     - medium
+     - An H-tree of placed buffers from the middle of the partitions' pins to each pin, trunks on Metal3 to
+       Metal5 with only the pin access on Metal2, the ECO only trimming.
+     - the partitions' clk pins from the final parasitics, check-trunk
+     - passed: clk pins within 0.026 ns from the final parasitics, trunk check passes
+   * - 26
+     - Scan inputs into the partitions' ring_clk chains were bounded in func and mbist by the core period
+       from the port's reference arrival, with no latency at capture, and flat timing missed by 0.6 ns,
+       although ``scan_en`` holds every scan mux on its functional input there.
+     - low
+     - Both levels bound these paths by one ring_clk period in func and mbist, with the reason.
+     - check-flat-timing
+     - passed: flat timing in every mode and corner, worst setup +0.314 ns
+   * - 27
+     - A column interface error after the partition's last result of a row (in the spare periods that end it)
+       is counted in ``ERRCNT`` but marks no header, and one in the last four cycles of the row marks the
+       next row. The architecture asks that the row be flagged.
+     - medium
+     - Not changed at RTL freeze. The interface specification gives the behaviour, and the integration notes
+       list it as open.
+     - none: the bench injects no error in those cycles
+     - open

@@ -1,115 +1,403 @@
 Munnar-CDEC integration notes
 =============================
 
-Munnar-CDEC is a hard block of 6,870 by 797.58 um that sits along the sensor's column array. It takes
-the bitstreams of 4,096 column modulators on its south edge and sends one corrected 16-bit value per column
-and row on a 64-bit AXI4-Stream at its north edge. It is configured and loaded over a byte-wide register
-ring on its west edge. The block contains four hardened partitions (``cdec_part``) inside the top
-(``cdec_top``), and both levels are handed over. Ports, registers and their behaviour are given in the
+Munnar-CDEC is a hard block of 6,870 by 805.14 um that sits along the sensor's column array. It takes the
+bitstreams of 4,096 column modulators on its south edge and sends one corrected 16-bit value per column and
+row on a 64-bit AXI4-Stream at its north edge. It is configured and loaded over a byte-wide register ring on
+its west edge. The block contains four hardened partitions (``cdec_part``, 1,690 by 521.64 um each) inside the
+top (``cdec_top``), and both levels are handed over. Ports, registers and their behaviour are given in the
 interface specification.
 
-Hand-off views
---------------
+The figures below come from the rebuilt layouts of both levels and their sign-off runs (run records Partition
+rebuild at the die-area goal and Top rebuild and sign-off), built from the flow as of commit 2d7e356.
 
-The Makefile builds every view from a clean checkout.
+Outline and pins
+----------------
 
-===========  ============================================  ====================================
-View         ``cdec_top``                                  ``cdec_part``
-===========  ============================================  ====================================
-GDS          full layout, partitions and macros included   full layout, macros included
-LEF          abstract with pins and supply taps            abstract, used by the top
-Liberty      timing model, slow and fast corners           timing model, slow and fast corners
-netlist      final Verilog netlist                         final Verilog netlist
-SPEF         parasitics per corner                         parasitics per corner
-SDC          func, mbist and shift modes                   func, mbist and shift modes
-===========  ============================================  ====================================
-
-The top's netlist instantiates the partition by its module name, so a flat analysis reads both netlists
-and each level's SPEF, the partition's four times.
-
-Pins and neighbours
--------------------
+The partitions stand in one row, 20 um above the south edge and 29.84 um apart, with partition p's lower left
+corner at x = 10.08 + 1,719.84p um. The line buffers and the top's logic sit in a band along the north edge.
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole block, so no wire of the chip may pass
+over it.
 
 =======  ============================================================  ==========================
 Edge     Ports                                                         Neighbour
 =======  ============================================================  ==========================
-south    ``col_*``, partition p's 21 bits below its own pins           column array
-north    ``clk``, ``rst_n``, ``m_axis_*``, in the middle of the edge   readout and serializer
+south    ``col_*``, partition p's 21 pins on Metal2 within 60 um of    column array
+         x = 855.08 + 1,719.84p um, below its column range
+north    ``clk``, ``rst_n``, ``m_axis_*``, 70 pins on Metal2 within    readout and serializer
+         60 um of the middle (x = 3,435 um), and the 12 supply taps
 west     ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``,          chip controller and tester
-         ``scan_out``, ``mbist_*``
+         ``scan_out``, ``mbist_*``, 105 pins on Metal3 between
+         y = 545 and 785 um
 =======  ============================================================  ==========================
 
-The pin-order files of the hand-off give the order and position of every pin on the south edge, for the
-column array, and on the north edge, for the readout. The south pins of partition p lie directly below its
-column range (columns 1024p to 1024p+1023), so the column latches can sit close to the pins they drive.
-The port budgets that the neighbours must meet are given in the specification, section Port budgets, and
-are carried in the SDC of the hand-off.
+The south pins of partition p lie directly below its columns (1024p to 1024p+1023), so the column latches can
+sit close to the pins they drive. The pin-order files of the hand-off give every pin's position.
 
-Clocks and resets
------------------
+Clocks
+------
 
-==============  ==================================================================================
-Input           What to supply
-==============  ==================================================================================
-``clk``         140 MHz from the chip's clock pad, 20 MHz in scan shift
-``ring_clk``    20 MHz, asynchronous to ``clk``, and 20 MHz in phase with ``clk`` in scan shift
-``rst_n``       core reset, active low, asynchronous, at least 200 ns
-``ring_rst_n``  ring reset, active low, asynchronous, at least 200 ns
-==============  ==================================================================================
+Every flip-flop and memory works on the rising edge of its clock. The constraints give both clocks a 50% duty
+cycle. The low phase matters to the clock gates, whose latches take their enable while the clock is low, and
+in scan shift to the lockup latches.
 
-Both resets are synchronized inside the block and may be asserted alone or together in any state. What
-each does alone is in the interface specification, section Resets. After power-up both must be applied.
+============  ===========================  =====================  ================  ==================
+Clock         Pin                          Period                 Uncertainty       Relation
+                                                                  (setup / hold)
+============  ===========================  =====================  ================  ==================
+``clk``       north edge, x = 3,429.6 um,  7.1428 ns (140 MHz),   0.2 / 0.05 ns     from the chip's
+              Metal2                       50 ns in scan shift                      clock pad
+``ring_clk``  west edge, y = 702.66 um,    50 ns (20 MHz)         1.5 / 0.05 ns     asynchronous to
+              Metal3                                                                ``clk``, in phase
+                                                                                    in scan shift
+============  ===========================  =====================  ================  ==================
 
-Static test pins
-----------------
+The chip's jitter and the skew between the block and its neighbours must fit in these uncertainties. The
+insertion delays below come from the top's timing views, which carry them as clock tree arcs from the pin to
+the registers. The port budgets count from the mean arrival at the port registers, so the neighbours' clocks
+should be balanced to it.
 
-In functional use ``test_mode`` and ``scan_en`` must be held at 0, and ``mbist_en`` is held at 0 except for
-a BIST run. ``scan_in`` may be tied to 0 and ``scan_out`` left open. ``mbist_en`` is a level that the block
-synchronizes, and ``mbist_done`` and ``mbist_fail`` are timed on ``clk``.
+====================  ====================  ====================  ====================
+Insertion delay       slow (1.08 V 125 C)   typical (1.2 V 25 C)  fast (1.32 V -40 C)
+====================  ====================  ====================  ====================
+``clk``, views        1.84 to 2.58 ns       1.19 to 1.67 ns       0.84 to 1.17 ns
+``clk``, mean         2.42 ns               1.52 ns               1.03 ns
+``ring_clk``, views   1.98 to 2.42 ns       1.31 to 1.60 ns       0.94 to 1.14 ns
+``ring_clk``, mean    2.63 ns               1.67 ns               1.15 ns
+====================  ====================  ====================  ====================
 
-For scan, ``test_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz in phase, and the 40 chains run
-from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are the top's and chains 8+8p to 15+8p those of
-partition p.
+The views give the smallest and largest insertion delay, the mean rows the mean arrival at the registers that
+sign-off measured with its 5% derates. Each clock reaches the four partitions through a balanced H-tree, and
+their pins agree within 0.03 ns at the slow corner.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low. Each level has four
+reset synchronizers of its own, one for each reset in each clock, and releases the resets through them. A
+synchronizer clears both its flip-flops as soon as its reset input falls, so the reset reaches every flip-flop
+with a reset pin at once, with no clock. It releases on its second clock edge after the input rises, or the
+third when the rise is close to an edge. ``test_mode`` bypasses the synchronizers, and the reset pins then
+drive the flip-flops directly.
+
+Each reset must be held low for at least 200 ns with both clocks running, alone or together and in any
+order. That is four ``ring_clk`` cycles and 28 ``clk`` cycles, the length that the specification gives and
+the testbench applies. Since the reset needs no clock to take effect, the length is set by what must be
+clocked while it is held.
+
+============  ==============  ==================================================================
+Clock         Edges in reset  Reason
+============  ==============  ==================================================================
+``clk``       2               The synchronized core reset holds every clock gate open. A gate's
+                              latch takes the enable while ``clk`` is low, so the flip-flops and
+                              macros behind it see their first edge at the second ``clk`` edge
+                              at the latest. The macros then see clocked idle cycles after a
+                              ``BIST_EN`` that the reset cleared, as their datasheet asks.
+``ring_clk``  1               The ring domain has no clock gates, and in silicon its flip-flops
+                              clear by level. A netlist simulation that applies a clear only at
+                              an edge needs one ``ring_clk`` edge in reset for every flip-flop.
+============  ==============  ==================================================================
+
+Two ``clk`` edges come within 14.3 ns of the assertion and one ``ring_clk`` edge within 50 ns, so the 200 ns
+leave a wide margin. A shorter reset has not been tested.
+
+After ``rst_n`` rises, core registers and coefficients can be reached from the ring once the third
+``ring_clk`` edge has passed, and accesses before that are answered refused. After ``ring_rst_n`` rises, the
+first frame should begin at the fourth ``ring_clk`` edge or later, because earlier ones are ignored. What each
+reset does alone is given in the interface specification, section Resets. After power-up both must be
+applied.
+
+Port budgets
+------------
+
+The budgets are the specification's limits as sign-off holds them. An input budget is the time after the clock
+edge by which the neighbour must have the input at the pin, and the block's hold is checked with the input
+changing right at the edge (a minimum of 0 ns). An output budget is the time before the next edge that the
+neighbour keeps for its own wire and setup, and the block keeps the output stable until the edge. "Mean"
+counts from the mean clock arrival at the block's port registers and "pin" from the clock at its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 12 28
+
+   * - Ports
+     - Modes
+     - Budget
+     - From
+     - Assumed driver and load
+   * - ``col_bits``, ``col_valid`` in, ``col_req``, ``col_start``, ``col_phase``, ``col_reset`` out
+     - func, mbist, shift
+     - 2.9 ns
+     - mean
+     - sg13g2_buf_4, 10 fF
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` out
+     - func, mbist, shift
+     - 3.6 ns
+     - mean
+     - sg13g2_buf_4, 20 fF
+   * - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
+     - func, mbist (shift)
+     - 22 ns
+     - pin (mean)
+     - sg13g2_buf_4, 10 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out``, ``mbist_done``, ``mbist_fail`` out
+     - all
+     - 15% of the ``clk`` period (1.07 ns, 7.5 ns in shift)
+     - mean
+     - sg13g2_buf_4, 10 fF
+   * - ``rst_n``, ``ring_rst_n``, ``mbist_en``
+     - all
+     - asynchronous, one ``clk`` period on the wire, no hold check
+     - .
+     - sg13g2_buf_4
+   * - ``clk``, ``ring_clk``
+     - all
+     - clocks
+     - .
+     - sg13g2_buf_4
+
+In shift the ring budgets count from the mean arrival, as the other ports' do.
 
 Power
 -----
 
-Supply enters on TopMetal2 at six taps per rail along the north edge, at the positions given by the
-supply pins of the top's LEF. The chip's straps must reach each tap on TopMetal2, and keep 5 um from any
-other TopMetal2 line where either is wider than 5 um and they run side by side for over 50 um.
+Supply enters on TopMetal2 at six taps per rail along the north edge. Each tap is 20 um wide and reaches 30 um
+down from the edge (y = 775.14 to 805.14 um), and its position is set by the top's supply script.
 
-=================================  ==============================
-Figure                             Value (estimate)
-=================================  ==============================
-peak power                         about 300 mW
-current per rail at peak           about 250 mA at 1.2 V
-current per rail at 1.25 x peak    about 310 mA
-current per tap at 1.25 x peak     about 52 mA, if shared evenly
-=================================  ==============================
+=====  ======================================================================================
+Rail   Tap centres, x in um
+=====  ======================================================================================
+VDD    295.04, 1,436.80, 2,578.56, 3,720.32, 4,862.08, 6,003.84
+VSS    865.92, 2,007.68, 3,149.44, 4,291.20, 5,432.96, 6,574.72
+=====  ======================================================================================
 
-These are estimates from the macros' typical Liberty and an allowance for the logic, until the power run on
-the final netlist replaces them. The block holds its static IR drop within 2% per rail at 1.25 times peak
-power, counted from the taps, so the chip's own drop up to the taps must be budgeted on top of it.
+The chip's straps must reach each tap on TopMetal2, and keep 5 um from any other TopMetal2 line where either
+is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR).
 
-Using the block
+Peak load is a conversion's last sweep and the line-buffer writes that follow it. The top's sign-off power run
+took the workload run's activity over that window (1,885 ns) and gave 271.4 mW in all, 245.8 mW of it in the
+macros. At 1.25 times peak power, the load for which the block's IR drop and EM are signed off, that is 339 mW.
+The tap currents come from the top's IR run, which feeds each rail from its six taps, and are scaled by 1.25.
+
+==========================================  ==========================================================
+At 1.25 x peak power                        Value
+==========================================  ==========================================================
+power                                       339 mW (271.4 mW at peak)
+current per rail at 1.2 V                   283 mA (226.2 mA at peak)
+VDD taps, west to east                      36.8, 40.5, 54.1, 51.6, 42.5 and 57.4 mA
+VSS taps, west to east                      57.7, 44.6, 50.4, 54.8, 40.3 and 34.9 mA
+static IR drop inside the block             0.46% (VDD) and 0.41% (VSS), both levels added
+worst EM, per layer and via                 Metal1 66% of the limit, every other layer and via 40% or less
+==========================================  ==========================================================
+
+The hand-off's ``ir_em.txt`` of each level gives every layer and via with its limit, and the taps' positions.
+The block holds its static IR drop within 2% per rail at 1.25 times peak power, counted from the taps, so the
+chip's own drop up to the taps must be budgeted on top of it. The power figure counts the partitions at the
+52.7 mW of their own sign-off run.
+
+Operation
+---------
+
+After power-up the memories hold random data. In functional use ``test_mode``, ``scan_en`` and ``mbist_en``
+are held at 0. ``scan_in`` may be tied to 0 and ``scan_out`` left open. The controller then:
+
+- applies both resets for at least 200 ns and releases them
+- writes ``N`` (2 to 255) and loads the coefficients of all 4,096 columns, with the sequencer stopped
+- writes ``CTRL.run = 1`` to start converting
+
+A coefficient access is refused while a row is in progress or BIST is active, so coefficients are loaded with
+``CTRL.run = 0`` and ``STATUS.stopped`` read as 1. A full load takes about 0.82 ms at 20 MHz. The ``REFUSED``
+register of each node and the refused bit of each response show whether any column was not written. Ring
+frames must be kept apart by at least one idle byte (``ring_in_frame`` at 0), because frames that touch run
+together and the second one's bytes are taken as part of the first.
+
+The readout sink may stall, but if a row's data are still in the buffers when the next row's results arrive,
+the new row is dropped whole and the next header counts it. At N = 128 the sink can stall about 65,000 cycles
+in each row without a drop.
+
+Modes
+-----
+
+=========  ==============================================  ==================================================
+Mode       Pins                                            Clocks
+=========  ==============================================  ==================================================
+func       ``mbist_en = 0``, ``test_mode = 0``,            ``clk`` 140 MHz, ``ring_clk`` 20 MHz, asynchronous
+           ``scan_en = 0``
+mbist      ``mbist_en = 1``, ``test_mode = 0``,            as in func
+           ``scan_en = 0``
+shift      ``test_mode = 1``, ``scan_en = 1``,             both 20 MHz from the tester, in phase
+           ``rst_n = 1``, ``ring_rst_n = 1``
+=========  ==============================================  ==================================================
+
+The constraints hold each mode by case analysis on ``mbist_en``, ``test_mode`` and ``scan_en``, so these are
+static within a mode. BIST is entered from func by raising ``mbist_en`` (see Memory BIST). Scan is entered by
+setting ``test_mode`` and ``scan_en`` with both clocks at 20 MHz and in phase. Both resets must stay high
+while the chains shift, because ``test_mode`` bypasses the reset synchronizers and a low reset would clear the
+flip-flops directly. With ``scan_en`` at 0 and ``test_mode`` at 1 the flip-flops capture their functional
+inputs. The constraints have no capture mode. Shift mode times every path at 50 ns for setup and within each
+clock for hold, and no mode checks hold on functional paths between ``clk`` and ``ring_clk``.
+
+The clock gates are open in test mode, and the macros' enables come from flip-flops on the chains, so the
+macros are written with chain data during scan. After scan, as after BIST, both resets must be applied and
+the coefficients loaded again.
+
+Memory BIST
+-----------
+
+BIST runs a March C- on all 20 macros in parallel at 140 MHz. It is controlled by one input and reports on two
+outputs and three registers of the top's ring node.
+
+=====================  ==========================================================================
+Port or register       Use
+=====================  ==========================================================================
+``mbist_en``           level, 1 runs BIST. Asynchronous, three ``clk`` cycles to synchronize
+``mbist_done``         1 when the march has finished, held while ``mbist_en`` is 1
+``mbist_fail``         valid with ``mbist_done``, 1 if any macro failed
+``MBIST_INJECT``       0x06, bit 7 enables, bits 4:0 choose the macro whose expected data are
+                       inverted in the next run
+``MBIST_FAIL0``        0x07, fail bits of macros 0 to 15 from the last run
+``MBIST_FAIL1``        0x08, bits 3:0, fail bits of macros 16 to 19
+``STATUS``             0x03, bit 1 BIST active, bit 2 done, bit 3 fail
+=====================  ==========================================================================
+
+A run goes as follows.
+
+1. Write ``CTRL.run = 0`` if rows should not start again by themselves after the run.
+2. Raise ``mbist_en`` and hold it. No new row starts. A row before its last sweep is ended with its current
+   period and dropped, and a row in its last sweep finishes and sends its packet.
+3. Once the sequencer is stopped and the sink has taken the last beat, the collars take the macros and the
+   march runs. ``mbist_done`` rises about 2,590 ``clk`` cycles (18.5 us) after that.
+4. Read ``mbist_fail``, and over the ring ``MBIST_FAIL0`` and ``MBIST_FAIL1`` for the failing macros.
+5. Lower ``mbist_en``. The outputs return to 0 within five cycles, and BIST is no longer active after about
+   14 cycles.
+6. Load the coefficients again, since the march writes every macro, then set ``CTRL.run = 1``.
+
+If ``CTRL.run`` is still 1 when ``mbist_en`` falls, rows start again by themselves with the coefficients that
+the march left. Lowering ``mbist_en`` during a run ends it without ``mbist_done``.
+
+To see each collar's fail path work, write ``MBIST_INJECT = 0x80 + index`` before step 2. The chosen macro
+must then fail alone, with ``mbist_fail`` at 1 and only its bit set in ``MBIST_FAIL0`` or ``MBIST_FAIL1``. Write
+``MBIST_INJECT = 0`` afterwards.
+
+=============  ======================================================
+Index          Macro
+=============  ======================================================
+0 to 3         line buffer of partition 0 to 3 (``u_linebuf0`` to ``u_linebuf3``)
+4+4p           accumulator memory 0 of partition p
+5+4p           accumulator memory 1 of partition p
+6+4p           coefficient memory 0 of partition p
+7+4p           coefficient memory 1 of partition p
+=============  ======================================================
+
+Scan
+----
+
+Scan is full. The macros are not on the chains, since BIST tests them. Each level has eight chains, stitched
+by location after placement, and the top's ports carry all 40. ``scan_in[k]`` to ``scan_out[k]`` is chain k of
+the top for k = 0 to 7, and chain k-8-8p of partition p for k = 8+8p to 15+8p. The chains shift at 20 MHz,
+and the longest has 290 flip-flops, so 290 shift cycles (14.5 us) load every chain.
+
+Each level's ``ring_clk`` flip-flops lead its chain 0, which then passes to ``clk`` flip-flops through one
+lockup latch (sg13g2_dllrq_1, transparent while ``ring_clk`` is low). So chains 0, 8, 16, 24 and 32 each hold
+one lockup latch, which adds no shift cycle, and every chain ends on a ``clk`` flip-flop.
+
+==========================  =========================================  ===================
+Chains                      Flip-flops on chains 0 to 7                 Scan flip-flops
+==========================  =========================================  ===================
+top (chains 0 to 7)         289, 290, 290, 290, 289, 290, 290, 290      2,318
+each partition (8+8p on)    179, 179, 180, 179, 179, 180, 179, 180      1,435
+==========================  =========================================  ===================
+
+The lengths are those that the project's scan shift check measured through every chain of both final layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases and their last full sign-off
+runs into ``build/handoff``, and checks each against its source: the GDS, the database and the constraints
+against the checksums that sign-off read, the LEF and Liberty pins against the netlist's ports, the netlists
+against sign-off's, and each mode's constraints read into the timer with the netlist without a warning and
+equal to sign-off's effective constraints. ``make handoff-faults`` shows each of these checks fail on a
+planted fault. ``make signoff`` rebuilds everything from a clean checkout and ends with ``make handoff``.
+
+========================================  ==========================================================
+File (in ``cdec_top/``, and the same      Content
+in ``cdec_part/`` where it applies)
+========================================  ==========================================================
+``cdec_top.gds``                          full layout, partitions and macros merged
+``cdec_top.lef``                          the block that the chip places: signal pins, the 12 supply
+                                          taps on TopMetal2, obstructions over the whole block
+``cdec_top_slow.lib``, ``_typ.lib``,      timing model per corner, each written in a session of its
+``_fast.lib``                             own (func mode, no derate, clock insertion as tree arcs)
+``cdec_top.v``                            final netlist without physical cells, instantiating
+                                          ``cdec_part`` four times
+``cdec_top_physical.v``                   the same with fill, tap and antenna cells
+``cdec_top_slow.spef``, ``_typ``,         parasitics per corner
+``_fast``
+``cdec_top_func.sdc``, ``_mbist``,        constraints of each mode, resolved from the project's SDC
+``_shift``
+``ir_em.txt``                             IR drop per rail and EM on every layer and via at 1.25 times
+                                          peak power, with the taps' currents
+``column_array.pins``, ``readout.pins``   pin orders of the south and north edges
+``checks.txt``, ``MANIFEST``              the checks' results, and each file with its source and
+                                          checksum
+``../bist.log``                           memory BIST on every macro in the final netlists of both
+                                          levels together, with an injected fail
+========================================  ==========================================================
+
+The timing models are for the chip's own analysis, which applies its own derates. A flat analysis reads both
+netlists and each level's SPEF, the partition's four times.
+
+Pin-order files
 ---------------
 
-After power-up the memories hold random data. The controller must:
+The pin-order files are written by ``flow/handoff/pin_order.py`` from the top's final database:
+``column_array.pins`` for the south edge and ``readout.pins`` for the north edge. Each lists the pins of its
+edge from west to east, one line per pin, below a header of lines starting with ``#`` that names the
+database and the die size and, in the south file, the span of each partition.
 
-- load all 4,096 columns' coefficients after power-up and again after every BIST run, since the march
-  overwrites every macro
-- stop the sequencer before loading, by writing ``CTRL.run = 0`` and waiting for ``STATUS.stopped``,
-  because a coefficient access during a row is refused
-- keep ring frames apart by at least one idle byte (``ring_in_frame`` at 0)
-- set ``N`` (2 to 255) and then ``CTRL.run = 1`` to start converting
+==========  ==========================================================================
+Column      Content
+==========  ==========================================================================
+pin         port name, with its bit in brackets (``col_bits[17]``)
+direction   ``input`` or ``output``, as seen from the block
+layer       layer of the pin shape (``Metal2``)
+position    centre of the pin in um from the die's west edge
+width       size of the pin along the edge, in um
+depth       size of the pin into the die from the edge, in um
+group       partition whose columns the pin serves (0 to 3), ``-`` on the north edge
+==========  ==========================================================================
 
-A full load of 4,096 columns takes about 0.82 ms at 20 MHz. The ``REFUSED`` register of each node and the
-refused bit of each response show whether any column was not written.
+Group p holds ``col_bits[16p+15:16p]`` and bit p of ``col_valid``, ``col_req``, ``col_start``,
+``col_phase`` and ``col_reset``. It lies within the span of partition ``u_partp`` given in the header and
+serves columns 1024p to 1024p+1023. For example, the line::
 
-For BIST, raise ``mbist_en`` and wait for ``mbist_done``. ``mbist_fail`` is valid beside it, and
-``MBIST_FAIL0`` and ``MBIST_FAIL1`` say which macros failed. Lower ``mbist_en`` and load the coefficients
-again before starting rows.
+   col_valid[0]           input     Metal2       870.240   0.200   0.720  0
 
-The readout sink may stall, but if a row's data are still in the buffers when the next row's results
-arrive, the new row is dropped whole and the next header counts it. At N = 128 the sink can stall about
-65,000 cycles in each row without a drop.
+is the column-valid input of partition 0, a 0.2 um wide Metal2 pin centred 870.24 um from the west edge and
+reaching 0.72 um into the die. The north file lists ``clk``, ``rst_n`` and the ``m_axis_*`` pins. Every
+position, width and layer equals the pin rectangle of ``cdec_top.lef``, which the hand-off checks.
+
+Open items
+----------
+
+Both levels pass every check of their sign-off, and the project's own checks pass on both final layouts
+(run record Top rebuild and sign-off). What remains open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Item
+     - Figure
+     - From
+   * - Late column interface error
+     - An error after the partition's last result of a row (in the spare periods that end it) is counted
+       in ``ERRCNT`` but sets no header flag, and one in the row's last four cycles flags the next row. The
+       frozen RTL keeps this, and no bench test injects errors there. A chip that needs every error in its
+       row's header must read ``ERRCNT`` after each row.
+     - interface specification, section Column interface
+   * - Hold margin at the fast corner
+     - The worst hold slack is +0.031 ns in the partition and +0.037 ns at the top (+0.033 ns flat). Both
+       pass, but they are what the ECOs leave after the final extraction.
+     - sign-off runs, flat timing

@@ -535,15 +535,23 @@ The partition has ``col_*`` on its south spine and all other ports on its north 
 Clock trunks
 ~~~~~~~~~~~~
 
-The ``clk`` trunk runs along the logic strip from the pin to each partition's clock pin on its north spine
-and on to the partition's first buffer, at twice the default width and spacing. The ``ring_clk`` trunk does
-the same from the west edge. The ``clk`` tree is balanced so that the near partitions match the far ones,
-and it allows for the insertion delay inside each partition that the partition's timing views give. The
-tree builder balances the partitions on default wires, and the trunk rule then makes the far ones about
-0.23 ns early, so buffers on the trunk rule are put in series before each early clock pin until all four
-are within 0.08 ns. The extracted trunk wires are faster still, so the post-route ECO adds buffers on the
-trunk rule until each pin plus the view's insertion delay meets the top registers' mean arrival. In the
-routed top the pins arrive at 2.61 to 2.64 ns and, for partition 0, 2.87 ns (slow corner).
+Each clock reaches the four partitions through an H-tree of placed ``sg13g2_buf_16`` in the band's lowest
+rows. Its root sits at the middle of the four partitions' clock pins, and it branches to the middle of each
+pair (1,719.84 um either side) and then to each pin (859.92 um either side), with a repeater every 430 um.
+Every branch has the same wire and the same six buffers after the root, and its last buffer drives the
+partition's pin alone, so the four pins match by construction. The ``clk`` root is fed from the north
+middle pin, the ``ring_clk`` root from the west edge along a row of its own. Beside each tap a band buffer
+takes the band's registers nearest that pin, and the tree builder builds the band's trees only under the
+band buffers. Stages are added after the band buffers until the band registers' mean arrival meets the
+partitions' pins plus the insertion delay that the partition's timing views give. The post-route ECO only
+trims, by resizing a tap buffer or adding one band stage from the extracted figures.
+
+The trunk nets, from each clock pin to the partitions' pins, take twice the default width and spacing and
+route on Metal3 to Metal5. Only the pin access of a trunk buffer runs on Metal2 at the default width: in the
+routed top these tapers reach at most 2.03 um beyond the pin's box (56 of the 397 trunk segments of both
+levels), and the trunk check allows 2.1 um on Metal2 and nothing else. In the routed top the partitions'
+``clk`` pins arrive at 1.130 to 1.156 ns and their ``ring_clk`` pins at 2.173 to 2.204 ns (slow corner,
+final parasitics), within the 0.1 ns that the clock balance check allows.
 
 Power
 -----
@@ -559,8 +567,9 @@ the line buffers, and TopMetal2. Supply enters at six taps per rail on the north
 apart) into two 30 um TopMetal2 buses along that edge, which feed the band's TopMetal1 straps. Over the
 partitions' north edges two 10 um TopMetal2 pin buses sit on the partitions' supply pins, with TopVia2 on
 every crossing. Stubs rise from the pin buses into the band, one on every fourth partition strap of each
-net, and end in 60 um caps across the band's TopMetal1, so the current from the taps runs down about 175 um
-(VDD) and 210 um (VSS) of TopMetal1 and through the stubs into the pin buses. A VSS stub passes the VDD pin
+net, and end on two 10 um TopMetal2 edge buses (VDD lower, with gaps for the VSS stubs) that run along the
+whole partition row just above it and cross every band strap with TopVia2. The current from the taps runs
+down the band's TopMetal1, into the edge buses and through the stubs into the pin buses. A VSS stub passes the VDD pin
 bus through a gap. The south strip, which holds the column port buffers, is fed by a pair of 10 um
 TopMetal2 straps down each partition's south spine, each ending in a 70 um foot across the TopMetal1 in the
 strip. The partition leaves TopMetal2 free, and the VSS pin bus has a gap where the VDD strap passes.
@@ -604,12 +613,12 @@ peak power. A partition's drop adds to the top's, and we share the 1.6% as 0.8% 
 at the top, or 9.6 mV each at 1.2 V, judged over a last sweep.
 
 As a first size for the grid, a partition draws about 51 mA per rail at peak (30.5 mW of memories and about
-30 mW of logic). Fed from the north end, TopMetal1 (0.021 ohm per square) over the 514 um height needs at
+30 mW of logic). Fed from the north end, TopMetal1 (0.021 ohm per square) over the 522 um height needs at
 least about 60 um of strap width per rail to keep the strap part of the drop near half of the partition's
 9.6 mV. The grid has 6 um straps every 50.4 um, about 200 um per rail, which leaves most of the budget for
 the Metal5 straps, the vias and the rails. At the top, the partitions' current (about 200 mA per rail at peak) runs from the north buses down the
-band's TopMetal1 straps to the caps. About 70 straps of each net reach the caps, the rest end at the line
-buffers, and each is about 175 um (VDD) or 210 um (VSS) long, 29 to 35 squares or 0.6 to 0.7 ohm. Shared
+band's TopMetal1 straps to the edge buses. About 70 straps of each net reach the edge buses, the rest end at
+the line buffers, and each is about 175 um (VDD) or 210 um (VSS) long, 29 to 35 squares or 0.6 to 0.7 ohm. Shared
 evenly that is about 3 mA and 2 mV a strap, and the 30 um buses, the stubs and the pin buses add well under
 as much again, within the top's 9.6 mV. These widths assume an even load and are checked by the IR runs.
 

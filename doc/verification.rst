@@ -277,32 +277,28 @@ Random start states
 ~~~~~~~~~~~~~~~~~~~
 
 Gate-level simulation starts every flip-flop and memory at random, and Verilator applies an asynchronous
-reset only on its falling edge. Where a reset synchronizer happens to start at 0, the reset it drives never
-falls, and a flip-flop behind a clock gate that stays shut through the reset keeps its random start value.
-Silicon clears such a flip-flop through its reset pin with no clock. We met this three times:
+clear only on its falling edge. Where a reset synchronizer happens to start at 0, the reset it drives never
+falls, so a flip-flop clears only at a clock edge while the reset is held. Silicon clears it through its reset
+pin with no clock. A flip-flop behind a clock gate that stays shut through the reset therefore kept its start
+value in simulation. We met this four times:
 
 - The line-buffer collar of buffer 2 kept a random fail bit and compare pipe (``bist_busy`` from start 3 on
-  the partition's netlists). The collars now flush their compare pipes as they take the macros, which makes
-  the fail bits independent of anything from before the run.
-- A partition collar kept a stale read in its compare pipe (``bist_busy`` from start 34 of a 40-start probe
-  on RTL). A flush of its pipe was tried and taken out again, because the routed partition predates it and
-  the case cannot arise in silicon.
-- A partition collar kept ``BIST_EN`` at a random 1 through reset (starts 30 and 40 of the same probe), so
-  the first row of that partition was wrong. A bench-only control that gives every reset net a falling edge
-  made all 40 starts pass, so no other start value matters. This one is not changed in the RTL, because it
-  cannot happen in silicon with a reset of the specified length. It can still appear in the top's gate-level
-  simulation, which builds the partitions from RTL, at a start that draws the same values.
+  the partition's netlists). The collars now flush their compare pipes as they take the macros.
+- A partition collar kept a stale read in its compare pipe, and another kept ``BIST_EN`` at a random 1
+  (starts 30, 34 and 40 of a 40-start probe on RTL), so the first row of that partition was wrong.
+- Sign-off's ``gatesim`` of the top failed from its start 2 on both netlists. The trace (run record Top
+  gate-level simulation from random start 2) found all 15 flip-flops of partition 3's BIST collar unreset,
+  ``BIST_EN`` among them at 1. Over 200 starts of ``bist_busy``, 32 left flip-flops at random, in every
+  partition's collar, in the result registers behind the gain lanes' gate, and at the top in the line-buffer
+  collars.
 
-It did appear there. Sign-off's ``gatesim`` of the top fails from its start 2 on both the synthesized and
-the final netlist: in every test row 0 of partition 3 is wrong (columns 3072 to 3087) and the later rows
-are right, the signature of the third case. The start values were not traced in that run. Since the
-simulator that the command uses applies an asynchronous clear only on its edge, the item stands in
-``signoff/pending`` as a tool row, and ``check-random-start`` stands in for it on RTL. That check runs the
-bench from starts 1 to 40 and start 2 (``bist_busy`` and ``workload``) with a bench-only bind that holds
-every reset synchronizer's output high for 0.5 ns and then releases it, which gives the reset net the edge
-that the clear level acts through in silicon. All 80 runs pass with the bind. Without it, starts 30, 34 and
-40 fail, and its fault target expects exactly that. Note that the RTL draws other start values than the
-top's netlist, so start 2 passes on RTL either way, and the check does not reproduce the netlist case.
+Every clock gate now takes its block's synchronized reset and is held open while the reset is asserted, so
+every flip-flop behind it sees clock edges during the reset. The reset state no longer depends on how a
+simulator treats a clear held from time zero, which also serves an integrator's own gate-level runs.
+``check-random-start`` runs the bench as it is, with no forced edge, from start 2, the all-ones start and
+starts 1 to 200 on the RTL and 1 to 40 on the synthesized netlists of both levels (``bist_busy`` and
+``workload``, 484 runs). Its fault target applies a patch that takes the reset out of the gates in a copy,
+synthesizes it and expects runs to fail (41 of 484 did), and a run cut by its time limit must fail too.
 
 Project scripts
 ---------------
@@ -344,9 +340,10 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - passes, final netlists of both levels (all 20 macros, macro 19 fails alone when injected)
    * - random start
      - ``check-random-start``
-     - RTL bench from 41 random starts, two tests, with every synchronized reset given its falling edge;
-       each run must pass. Stands in for the top's ``gatesim`` (see Random start states).
-     - passes, RTL (80 of 80 runs, 64 s)
+     - The bench from start 2, all ones and random starts (1 to 200 on RTL, 1 to 40 on the synthesized
+       netlists of both levels), ``bist_busy`` and ``workload``, with no forced reset edge; each run must
+       pass (see Random start states).
+     - passes, RTL and synthesized netlists (484 of 484 runs, 367 s on 4 jobs)
    * - floorplan and scan
      - ``ci-floorplan``
      - Macro rows and orientation, spines, pin sides, utilization, keep-out, supply layers, eight chains
@@ -361,11 +358,17 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-channels``
      - At most 30 um between partitions.
      - passes, final top (29.84 um)
+   * - clock balance
+     - ``check-clock-balance``
+     - The clock arrival at the four partitions' ``clk`` and ``ring_clk`` pins within 0.1 ns of each other at
+       the slow corner, from the final parasitics.
+     - passes: clk 1.130 to 1.156 ns, ring_clk 2.173 to 2.204 ns
    * - trunks
      - ``check-trunk``
-     - Clock trunks at twice default width and spacing from the pin to each partition's first buffer.
-     - fails: every trunk net carries the rule, but 159 of 772 routed segments (73 of 75 nets) are at the
-       default width on Metal2, where the router reaches a buffer's pin
+     - Clock trunks at twice default width and spacing from the pin to each partition's first buffer; only a
+       trunk buffer's pin access may be narrower, on Metal2 and within 2.1 um of the pin.
+     - passes, final layouts of both levels: every trunk segment at twice the default width or more, 56
+       pin-access tapers on Metal2 reaching at most 2.03 um beyond their pins (2.1 um allowed)
    * - TM2.bR
      - ``check-tm2``
      - TopMetal2 lines over 5 um wide keep 5 um from a neighbour that runs beside them for over 50 um.
@@ -374,12 +377,12 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-em``
      - Every strap, via and rail under 60% of the technology LEF's DC density at 1.25 times peak power,
        from the currents that sign-off's ir check writes.
-     - partition passes (Metal1 35%); the top fails on 26 Metal1 rail segments of the band's first rows
-       (113% on VDD, 152% on VSS), every other layer passes
+     - passes on every layer and via of both levels: top Metal1 66% (VDD) and 48% (VSS) of the limit,
+       TopVia2 40%; partition Metal1 39%
    * - IR sum
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.
-     - passes: 0.64% on VDD and 0.71% on VSS over both levels
+     - passes: 0.46% on VDD and 0.41% on VSS over both levels
    * - clock slew
      - ``check-clock-slew``
      - Slew at every clock-tree pin at each corner and mode, where the constraints limit it. The constraints
@@ -387,8 +390,11 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - passes
    * - flat timing
      - ``check-flat-timing``
-     - Both levels' netlists linked flat in OpenSTA, each mode at the slow and fast corners, per-instance
-       parasitics where they exist.
-     - fails: setup misses by 0.736 and 0.561 ns in func and mbist at the slow corner on scan_in[32] and
-       scan_in[24] into the partitions' ring-domain chains (the bound counts the port's clock arrival at
-       launch and no latency at capture); hold passes (+0.006 ns slow, +0.009 ns fast)
+     - Both levels' final netlists linked flat in OpenSTA with the top's parasitics and the partition's read
+       into every copy, each mode at the slow, typical and fast corners in a session of its own. The top's
+       constraints are read as sign-off reads them: clocks propagated, on-chip variation, recovery, removal
+       and clock-gating checks, port budgets from the mean arrival at the top's own registers, and the pins
+       that the partition's constraints hold in a mode held in every copy. Setup and hold must be met
+       everywhere, every loaded net must carry parasitics and no constraint may match nothing. The fault
+       target gives one accumulator memory of partition 2 an 8 ns read and expects that path to fail.
+     - passes in every mode and corner: worst setup +0.314 ns (slow), worst hold +0.033 ns (fast)

@@ -28,4 +28,15 @@ top, clocks bal. E     global rte   +0.052      0             -0.071     0      
 top E, routed          routed       -1.011      -21.99        -0.221     0            0         .            top_signoff_1.rst
 top E, after ECO       final        +0.330      0             -0.014     0            0         .            top_signoff_1.rst
 top E, sign-off        sign-off     +0.108      0             -0.0006    0            0         .            top_signoff_1.rst
+part, 521.64 um        placement    +0.815      0             .          not routed   not run   47.9%        part_rebuild.rst
+part, 521.64 um        clock tree   +0.438      0             +0.050     not routed   not run   51.0%        part_rebuild.rst
+part, 521.64 um        global rte   +0.391      0             +0.016     0            not run   51.4%        part_rebuild.rst
+part, 521.64 um        final        +0.491      0             +0.039     0            0         51.5%        part_rebuild.rst
+part, 521.64 um        sign-off     +0.749      0             +0.031     0            0         51.5%        part_rebuild.rst
+top, H-trees           placement    +0.834      0             .          not routed   not run   .            top_rebuild.rst
+top, H-trees           clock tree   +0.114      0             +0.049     not routed   not run   .            top_rebuild.rst
+top, H-trees           global rte   +0.062      0             +0.049     0            not run   .            top_rebuild.rst
+top, H-trees           routed       -0.649      .             -0.056     0            0         .            top_rebuild.rst
+top, H-trees           final        +0.362      0             +0.030     0            0         .            top_rebuild.rst
+top, H-trees           sign-off     +0.314      0             +0.037     0            0         .            top_rebuild.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
