@@ -401,3 +401,9 @@ Both levels pass every check of their sign-off, and the project's own checks pas
      - The worst hold slack is +0.031 ns in the partition and +0.037 ns at the top (+0.033 ns flat). Both
        pass, but they are what the ECOs leave after the final extraction.
      - sign-off runs, flat timing
+   * - Scan capture
+     - The constraints have no capture mode. Shift mode times every path at 50 ns within each clock, and no
+       mode checks hold on functional paths between ``clk`` and ``ring_clk`` with both clocks in phase, so a
+       capture cycle that launches and captures across the two clocks is not timed. Scan also writes the
+       macros, so the coefficients must be loaded again after a scan test.
+     - this document, section Operation
