@@ -39,4 +39,9 @@ top, H-trees           global rte   +0.062      0             +0.049     0      
 top, H-trees           routed       -0.649      .             -0.056     0            0         .            top_rebuild.rst
 top, H-trees           final        +0.362      0             +0.030     0            0         .            top_rebuild.rst
 top, H-trees           sign-off     +0.314      0             +0.037     0            0         .            top_rebuild.rst
+release 1.0 part       sign-off     +0.752      0             +0.032     0            0         51.4%        release_1_0.rst
+release 1.0 top        sign-off     +0.302      0             +0.050     0            0         .            release_1_0.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
+
+The run record Top gate-level simulation from random start 2 traces one failing
+start and has no stage row.

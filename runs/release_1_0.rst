@@ -1,0 +1,83 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 6aa8aa0. It was cloned afresh into an empty folder with an empty build folder, and
+built and signed off there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a
+sign-off run, then signed off again at both levels with ``signoff run --release``. Commits after it change
+only records and documents.
+
+make signoff
+------------
+
+``make signoff`` ran from 19:08:35 to 20:42:48, 1 hour 34 minutes::
+
+   signoff: signoff-part, beside signoff-top-build
+   signoff: signoff-top-build
+   signoff: signoff-top
+   signoff: signoff-checks
+   signoff: signoff-physical
+   signoff: handoff
+   PASS signoff
+
+The steps' verdicts:
+
+=====================  ===========================================================================
+Step                   Verdict
+=====================  ===========================================================================
+cdec_part build        to GDS and its timing views in about 20 minutes
+cdec_part sign-off     ``SIGNOFF PASS cdec_part: 31 passed; not applicable: frozen, levels, record``
+cdec_top build         to GDS and its timing views, beside the partition's sign-off
+cdec_top sign-off      ``SIGNOFF PASS cdec_top: 31 passed; not applicable: frozen, rebuilt, record``
+own checks             scan, X check, latency (RTL and final netlist), BIST on the final netlists and
+                       its injected fail, random start (484 runs): all pass
+physical checks        TM2.bR, trunks, EM, IR sum, channels, clock slew, clock balance, flat timing:
+                       ``PASS physical checks``
+hand-off               ``PASS handoff``, every view checked against its source, IR and EM of both
+                       levels PASS
+=====================  ===========================================================================
+
+The sign-off runs wrote their figures to ``runs/signoff.csv`` (``--record``), and the file is committed as
+written there.
+
+signoff run --release
+---------------------
+
+``signoff run signoff/cdec_top.toml --release`` and ``signoff run signoff/cdec_part.toml --release`` ran in the
+same clone on the databases that ``make signoff`` built, each into a folder of its own::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cdec_top: 32 passed; not applicable: frozen, rebuilt
+
+::
+
+   PASS  faults       6 of 6 items passed, 858 s
+   PASS  rebuilt      12 of 12 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cdec_part: 32 passed; not applicable: frozen, levels
+
+The top's release run took 16 minutes and the partition's 25, side by side, after ``make signoff``.
+
+Figures
+-------
+
+=====================================  ========================  ========================
+Figure                                 cdec_part                 cdec_top
+=====================================  ========================  ========================
+setup slack, slow corner               +0.752 ns                 +0.302 ns
+hold slack, fast corner                +0.032 ns                 +0.050 ns
+die                                    1,690 x 521.64 um         6,870 x 805.14 um
+utilization                            51.4%                     .
+placed cells (no fill)                 17,530                    11,761
+power over the peak window             52.7 mW                   271.4 mW
+static IR drop                         0.057%                    0.31%
+EM, worst of the limit                 Metal1 38%                Metal1 61%, TopVia2 40%
+clock pins of the partitions (slow)    .                         clk 1.126 to 1.156 ns, ring_clk
+                                                                 2.168 to 2.214 ns
+flat timing (both levels)              setup +0.302 ns, hold +0.035 ns, every mode and corner
+IR sum (both levels)                   0.46% (VDD), 0.41% (VSS) at 1.25 times peak power
+trunk tapers                           55 pin-access tapers on Metal2, at most 2.02 um beyond the pin
+=====================================  ========================  ========================
+
+Open at this release, as the README and the integration notes list them: a column interface error late in a
+row is counted but marks no header (a weakness of the frozen RTL, no bench test injects it), scan capture
+has no timing mode of its own, and the fast-corner hold slack of both levels is 32 to 50 ps after the ECOs.
