@@ -382,7 +382,7 @@ Open items
 ----------
 
 Both levels pass every check of their sign-off, and the project's own checks pass on both final layouts
-(run record Top rebuild and sign-off). What remains open:
+(run record Release 1.0). What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +398,9 @@ Both levels pass every check of their sign-off, and the project's own checks pas
        row's header must read ``ERRCNT`` after each row.
      - interface specification, section Column interface
    * - Hold margin at the fast corner
-     - The worst hold slack is +0.031 ns in the partition and +0.037 ns at the top (+0.033 ns flat). Both
-       pass, but they are what the ECOs leave after the final extraction.
-     - sign-off runs, flat timing
+     - The worst hold slack at the fast corner is +0.032 ns in the partition and +0.050 ns at the top
+       (+0.035 ns flat). Both pass, but they are what the ECOs leave after the final extraction.
+     - release 1.0 sign-off runs, flat timing
    * - Scan capture
      - The constraints have no capture mode. Shift mode times every path at 50 ns within each clock, and no
        mode checks hold on functional paths between ``clk`` and ``ring_clk`` with both clocks in phase, so a

@@ -71,12 +71,13 @@ placed cells (no fill)                 17,530                    11,761
 power over the peak window             52.7 mW                   271.4 mW
 static IR drop                         0.057%                    0.31%
 EM, worst of the limit                 Metal1 38%                Metal1 61%, TopVia2 40%
-clock pins of the partitions (slow)    .                         clk 1.126 to 1.156 ns, ring_clk
-                                                                 2.168 to 2.214 ns
-flat timing (both levels)              setup +0.302 ns, hold +0.035 ns, every mode and corner
-IR sum (both levels)                   0.46% (VDD), 0.41% (VSS) at 1.25 times peak power
-trunk tapers                           55 pin-access tapers on Metal2, at most 2.02 um beyond the pin
+clock pins of the partitions (slow)    .                         clk 1.126 to 1.156 ns,
+                                                                 ring_clk 2.168 to 2.214 ns
 =====================================  ========================  ========================
+
+Over both levels: flat timing passes in every mode and corner (setup +0.302 ns, hold +0.035 ns), the IR
+sum is 0.46% (VDD) and 0.41% (VSS) at 1.25 times peak power, and the clock trunks have 55 pin-access tapers
+on Metal2 reaching at most 2.02 um beyond their pins.
 
 Open at this release, as the README and the integration notes list them: a column interface error late in a
 row is counted but marks no header (a weakness of the frozen RTL, no bench test injects it), scan capture
