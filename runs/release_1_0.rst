@@ -57,6 +57,37 @@ same clone on the databases that ``make signoff`` built, each into a folder of i
 
 The top's release run took 16 minutes and the partition's 25, side by side, after ``make signoff``.
 
+The hand-off's checks of the top's views, from its ``checks.txt`` (lines shortened)::
+
+   PASS sources cdec_top: 0 failing
+   PASS pins cdec_top lef: 259 signal pins, names and directions as in the netlist
+   PASS timing cdec_top sdc func: cdec_top_func.sdc reads with no warning, clocks clk ring_clk, and as t...
+
+Memory BIST on the final netlists
+---------------------------------
+
+The hand-off's BIST log of this run (``make handoff``, from ``check-bist-netlist`` and its fault target on the
+final netlists of both levels simulated together), shortened::
+
+   clean run: mbist_done after 2592 cycles, mbist_fail 0, macros failing 00000
+     macro  0  u_linebuf0.u_macro            pass
+     macro  1  u_linebuf1.u_macro            pass
+     ...
+     macro 17  u_part3/u_acc_mem1.u_macro    pass
+     macro 18  u_part3/u_coef_mem0.u_macro   pass
+     macro 19  u_part3/u_coef_mem1.u_macro   pass
+   macro 19 injected: mbist_done after 2592 cycles, mbist_fail 1, macros failing 80000
+     macro 19  u_part3/u_coef_mem1.u_macro   fail seen
+   BIST PASS: all 20 macros pass, macro 19 fails alone when injected
+   
+   One A_DOUT bit of coefficient memory 1 left open in the partition netlist:
+   clean run: mbist_done after 2592 cycles, mbist_fail 1, macros failing 88880
+     macro  7  u_part0/u_coef_mem1.u_macro   fail seen
+     macro 11  u_part1/u_coef_mem1.u_macro   fail seen
+     macro 15  u_part2/u_coef_mem1.u_macro   fail seen
+     macro 19  u_part3/u_coef_mem1.u_macro   fail seen
+   BIST FAIL: 3 errors
+
 Figures
 -------
 
