@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 6aa8aa0. It was cloned afresh into an empty folder with an empty build folder, and
-built and signed off there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a
-sign-off run, then signed off again at both levels with ``signoff run --release``. Commits after it change
-only records and documents.
+Commit 6aa8aa0 was cloned afresh into an empty folder with an empty build folder, and built and signed off
+there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a sign-off run, then
+signed off again at both levels with ``signoff run --release``. Release 1.0 is the commit tagged ``v1.0``,
+which adds to 6aa8aa0 only this run's records (``runs/signoff.csv`` as the run wrote it), the documents and
+README with its figures, and the removal of the pending row that stood for this run.
 
 make signoff
 ------------

@@ -16,10 +16,11 @@ down each partition's south spine.
 
 ## Status
 
-**Release 1.0 is commit 6aa8aa0 (tag `v1.0`).** From a fresh clone of it with an empty build folder,
-`make signoff` rebuilt both levels and gave `PASS signoff` in 1 hour 34 minutes, and `signoff run
---release` gave `SIGNOFF PASS` at both levels (run record Release 1.0). The figures below come from that run.
-Commits after it change only records and documents.
+**Release 1.0 is the commit tagged `v1.0`.** Its sources, flow and sign-off configuration are those of
+commit 6aa8aa0, from which `make signoff` in a fresh clone with an empty build folder rebuilt both levels
+and gave `PASS signoff` in 1 hour 34 minutes, and `signoff run --release` gave `SIGNOFF PASS` at both levels
+(run record Release 1.0). The figures below come from that run. The commits after 6aa8aa0 add that run's
+records, these documents, and drop the pending row of the `make signoff` run itself.
 
 RTL freeze is declared at commit 5dff213. One RTL change came after it, named by the failing test that
 called for it: the clock gates are held open while their block's reset is asserted (commit ec984b5, for the
