@@ -37,7 +37,9 @@ top's gate-level simulation from random start 2; run record Top gate-level simul
   `ERRCNT` but flags no header, or flags the next one; the frozen RTL keeps it, the interface specification
   gives it, and no bench test injects it (`signoff/pending`). Scan capture has no timing mode of its own.
   The worst hold slack is 32 ps in the partition and 50 ps at the top at the fast corner, what the ECOs
-  leave after the final extraction (run record Top rebuild and sign-off).
+  leave after the final extraction (run record Top rebuild and sign-off). The tree builder does not take
+  the partitions' insertion delay with the H-trees in place, so stages after the band buffers match the
+  band's registers to it instead.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
