@@ -414,12 +414,14 @@ of a two-lane last sweep, where it is ignored.
 outside periods, that is while the sequencer is stopped and during a core reset. A word slot whose
 ``col_valid`` is 0 (missing), and any other checked cycle whose ``col_valid`` is 1 (unexpected), are column
 interface errors. In the periods that do not accumulate every cycle is outside the word slots. A missing word
-is used as it stands on ``col_bits``. Each error adds one to the partition's ``ERRCNT`` register. It reaches
-a header only through ``res_error`` (below), so an error up to four cycles before the partition's last result
-of the row (S+258 with four gain lanes) marks that row. A later error, in the spare periods that end the row,
-is counted in ``ERRCNT`` and marks no header, except that one in the last four cycles of the row's final
-period marks the next row. The bench injects no error in those cycles, and this is listed among the open
-items of the integration notes.
+is used as it stands on ``col_bits``. Each error adds one to the partition's ``ERRCNT`` register.
+
+Every error also flags the header of its own row, which is the row whose periods contain the cycle at the
+south pins. A row runs from cycle P of its period 0 to the last cycle of period 2N+3, so an error in the
+spare periods or in the row's last cycle flags that row, and one in cycle P of the next row's period 0 flags
+the next row. The partition reports the flag of each finished row on ``res_error`` (section Partition
+results), and the top sends the row's header once the row has ended (section Output stream). A row that is
+dropped or ended by BIST has no header, and its errors are only counted.
 
 Arithmetic
 ----------
@@ -455,10 +457,11 @@ The latency counts from the cycle in which the last word of the sweep is on ``co
 which its last result is on ``res_data``. Outside these cycles ``res_data`` holds its last value. There is no
 valid signal, because the top writes its line buffers by address from these fixed numbers.
 
-``res_error`` is loaded together with each result and holds between results. Beside a result on
-``res_data`` in cycle y it is 1 if the partition saw a column interface error in the current row up to cycle
-y-4, so a word missing in the last sweep is flagged beside its own results already. The top takes the row's
-flag as the OR of ``res_error`` over the line-buffer writes of the window.
+``res_error`` carries the error flag of the partition's last finished row. Let E be the last cycle of a
+row at the south pins (for a row that BIST ends early, the last cycle of its last period). From cycle E+4
+until cycle E'+3 of the next row that ends in E', ``res_error`` is 1 exactly if the partition saw a column
+interface error in a cycle of that row. Its value in cycles E+1 to E+3 is not specified. It is 0 after a core
+reset until the first row ends.
 
 Line buffers and rows dropped
 -----------------------------
@@ -468,13 +471,17 @@ The top registers ``res_data`` once and writes word a of line buffer p, which ho
 therefore sampled 11 cycles (15 with two gain lanes) after the last word of the last sweep was on
 ``col_bits``. The result window is the 256 (512) cycles of these writes.
 
-The readout drains the four buffers in column order once a window has ended. If, in cycle S+4 of row r (four
-cycles before the first write, S+5 with two gain lanes), the readout has not yet issued its last read of row
-r-1, row r is dropped as a whole. No buffer is written in that window, and the next header counts the row.
+The readout drains the four buffers in column order once the row has ended and its header is sent. If, in
+cycle S+4 of row r (four cycles before the first write, S+5 with two gain lanes), the readout has not yet
+issued its last read of row r-1, row r is dropped as a whole. No buffer is written in that window, and the next header counts the row.
 Line-buffer writes and readout reads therefore never meet on one buffer. Seen from the ports, row r is kept
 when the sink has accepted every beat of row r-1 before cycle S+4, and dropped when more than 11 beats of
 row r-1 are still to be accepted then (nine reads in flight and the two output registers). In between, the
 outcome depends on where the beats wait, and a model must accept either.
+
+Because the header waits for the end of its row, the sink has (2N+1)*256 - 1,038 cycles of stall per row
+before the next row is dropped: 64,754 cycles at N = 128, but only 242 at N = 2, where a sink that is ready in
+80% of the cycles already loses rows.
 
 Output stream
 -------------
@@ -499,15 +506,16 @@ Header bits   Content
 ============  ===========================================================================================
 15:0          row number: the count of rows started since the core reset, modulo 65,536 (first row 0)
 31:16         rows dropped since the previous header (or since the core reset), saturating at 65,535
-35:32         bit p is 1 if partition p had a column interface error in this row
+35:32         bit p is 1 if partition p had a column interface error in a cycle of this row
 39:36         0
 47:40         N of this row
 63:48         0
 ============  ===========================================================================================
 
-Dropped rows and rows ended by BIST keep their row numbers, so the numbers in the headers then skip. With the
-readout idle and the sink ready, the header of a row is transferred in cycle S+273 (S+529 with two gain lanes)
-and data beat i in cycle S+280+i (S+536+i), one beat per cycle. The testbench does not check these cycles.
+Dropped rows and rows ended by BIST keep their row numbers, so the numbers in the headers then skip. The
+header is sent once the row has ended, so that it carries the error flags of every cycle of the row. With the
+readout idle and the sink ready, the header of a row whose last cycle at the south pins is E is transferred in
+cycle E+14 and data beat i in cycle E+21+i, one beat per cycle, with either number of gain lanes.
 The workload run measures 66,560 cycles between headers at N = 128.
 
 A core reset ends the packet in progress without ``tlast``, and the stream starts again with the header of the

@@ -28,6 +28,7 @@
   int      unexpected_period [$];
   int      unexpected_offset [$];
   int      idle_valid_pulses = 0;
+  logic [3:0] boundary_valid = '0;
   bit      reset_valid_noise = 0;
   int      errcnt_model [4] = '{0, 0, 0, 0};
 
@@ -85,7 +86,7 @@
 
   task automatic end_row(longint t);
     row_active = 0;
-    score_end_row(row_seq, row_period < 2 * row_n + 1);
+    score_end_row(row_seq, row_period < 2 * row_n + 1, t - 1);
     bist_stop_armed = 0;
   endtask
 
@@ -99,12 +100,13 @@
 
   task automatic column_core_reset();
     if (row_active)
-      score_end_row(row_seq, 1);
+      score_end_row(row_seq, 1, -1);
     row_active = 0;
     bist_stop_armed = 0;
     rows_started = 0;
     stage_request = 0;
     stage_valid = '0;
+    boundary_valid = '0;
     errcnt_model = '{0, 0, 0, 0};
   endtask
 
@@ -169,6 +171,13 @@
       end
     end
 
+    // A col_valid raised for the first cycle of a period counts only if a period did start, and then
+    // for the row that it belongs to, which may be the one that has just begun.
+    for (int p = 0; p < 4; p++)
+      if (boundary_valid[p] && row_active)
+        count_column_error(p);
+    boundary_valid = '0;
+
     // levels and requests within the row
     if (row_active) begin
       bit expected_reset;
@@ -227,8 +236,23 @@
         for (int k = 0; k < unexpected_row.size(); k++)
           if (unexpected_row[k] == row_number && unexpected_period[k] == row_period
               && unexpected_offset[k] == t + 1 - period_start) begin
+            if (pipe_request)
+              fail($sformatf("bench: unexpected col_valid of row %0d period %0d offset %0d falls in a word slot",
+                             row_number, row_period, unexpected_offset[k]));
             drive_valid[unexpected_part[k]] = 1;
             count_column_error(unexpected_part[k]);
+          end
+      end else if (row_active) begin
+        // first cycle of the next period, or of the next row when this one runs out
+        int target_row;
+        int target_period;
+        target_row = row_period == 2 * row_n + 3 ? (row_number + 1) % 65536 : row_number;
+        target_period = row_period == 2 * row_n + 3 ? 0 : next_period(row_period, row_n);
+        for (int k = 0; k < unexpected_row.size(); k++)
+          if (unexpected_row[k] == target_row && unexpected_period[k] == target_period
+              && unexpected_offset[k] == 0) begin
+            drive_valid[unexpected_part[k]] = 1;
+            boundary_valid[unexpected_part[k]] = 1;
           end
       end else if (!row_active && idle_valid_pulses > 0 && !stage_request) begin
         drive_valid = 4'hF;

@@ -11,6 +11,9 @@
   bit          rec_open_seen [64];
   longint      rec_window_open [64];
   longint      rec_window_close [64];
+  longint      rec_end [64];
+  bit          rec_flags_waiting [64];
+  logic [3:0]  rec_header_flags [64];
   int          rec_accepted_at_open [64];
 
   // expected results of a row, taken when its last sweep begins
@@ -36,6 +39,8 @@
   int          current_seq = -1;
   int          current_row = 0;
   int          row_mismatches = 0;
+  int          beats_off_cycle = 0;
+  int          stall_cycles = 0;
   int          last_kept_end = -1;
   int          packets_done = 0;
   int          headers_seen = 0;
@@ -43,6 +48,11 @@
   int          truncated_packets = 0;
   bit          no_drop_expected = 0;
   longint      header_cycle [int];
+  longint      last_packet_end = -1;
+
+  // Runs that keep the readout idle and the sink ready hold every beat to its cycle after the row's end.
+  bit          exact_beat_cycles = 0;
+  string       error_case [int];
 
   // figures
   int          figure_row = -1;
@@ -68,6 +78,8 @@
     rec_open_seen[s] = 0;
     rec_window_open[s] = -1;
     rec_window_close[s] = -1;
+    rec_end[s] = -1;
+    rec_flags_waiting[s] = 0;
     rec_accepted_at_open[s] = 0;
     seq_tail++;
     return seq_tail - 1;
@@ -78,8 +90,28 @@
       rec_errors[seq % 64][part] = 1;
   endtask
 
-  task automatic score_end_row(int seq, bit aborted);
+  task automatic check_error_flags(int s, logic [3:0] flags);
+    int h;
+    h = rec_number[s];
+    if (flags != rec_errors[s]) begin
+      fail($sformatf("header of row %0d has error flags %b, expected %b", h, flags, rec_errors[s]));
+      for (int p = 0; p < 4; p++) begin
+        if (flags[p] != rec_errors[s][p] && error_case.exists(4 * h + p))
+          $display("- row %0d partition %0d: %s", h, p, error_case[4 * h + p]);
+        if (flags[p] != rec_errors[s][p] && error_case.exists(4 * (h - 1) + p))
+          $display("- row %0d partition %0d: %s", h - 1, p, error_case[4 * (h - 1) + p]);
+      end
+    end
+  endtask
+
+  // A header that came too early is judged on its flags once the row has ended.
+  task automatic score_end_row(int seq, bit aborted, longint last_cycle);
     rec_aborted[seq % 64] = aborted;
+    rec_end[seq % 64] = last_cycle;
+    if (rec_flags_waiting[seq % 64]) begin
+      rec_flags_waiting[seq % 64] = 0;
+      check_error_flags(seq % 64, rec_header_flags[seq % 64]);
+    end
   endtask
 
   task automatic score_last_sweep(int seq, longint start);
@@ -163,10 +195,21 @@
       fail($sformatf("header of row %0d before its last sweep", h));
     else if (t <= rec_window_close[s])
       fail($sformatf("header of row %0d inside its result window", h));
+    if (rec_end[s] < 0)
+      fail($sformatf("header of row %0d in cycle %0d, before the row ended", h, t));
+    else if (exact_beat_cycles && last_packet_end >= rec_end[s])
+      fail($sformatf("bench: row %0d ended in cycle %0d with the readout still busy until cycle %0d", h,
+                     rec_end[s], last_packet_end));
+    else if (exact_beat_cycles && t != rec_end[s] + 14)
+      fail($sformatf("header of row %0d in cycle E+%0d, expected E+14 (E = %0d)", h, t - rec_end[s], rec_end[s]));
     if (data[31:16] != 16'(dropped > 65535 ? 65535 : dropped))
       fail($sformatf("header of row %0d counts %0d dropped rows, the bench saw %0d", h, data[31:16], dropped));
-    if (data[35:32] != rec_errors[s])
-      fail($sformatf("header of row %0d has error flags %b, expected %b", h, data[35:32], rec_errors[s]));
+    if (rec_end[s] < 0) begin
+      rec_flags_waiting[s] = 1;
+      rec_header_flags[s] = data[35:32];
+    end else begin
+      check_error_flags(s, data[35:32]);
+    end
     if (data[47:40] != 8'(rec_n[s]))
       fail($sformatf("header of row %0d has N %0d, expected %0d", h, data[47:40], rec_n[s]));
     if (data[39:36] != 0 || data[63:48] != 0)
@@ -178,13 +221,22 @@
     seq_head++;
     beat_index = 0;
     row_mismatches = 0;
+    beats_off_cycle = 0;
     last_kept_end = beats_total + 1024;
   endtask
 
-  task automatic check_data_beat(logic [63:0] data, bit last);
+  task automatic check_data_beat(logic [63:0] data, bit last, longint t);
     int slot;
     if (last != (beat_index == 1023))
       fail($sformatf("row %0d beat %0d: tlast %b", current_row, beat_index, last));
+    if (exact_beat_cycles && current_seq >= 0 && t != rec_end[current_seq % 64] + 21 + beat_index) begin
+      beats_off_cycle++;
+      if (beats_off_cycle == 1 && rec_end[current_seq % 64] < 0)
+        fail($sformatf("row %0d beat %0d in cycle %0d, before the row ended", current_row, beat_index, t));
+      else if (beats_off_cycle == 1)
+        fail($sformatf("row %0d beat %0d in cycle E+%0d, expected E+%0d (E = %0d)", current_row, beat_index,
+                       t - rec_end[current_seq % 64], 21 + beat_index, rec_end[current_seq % 64]));
+    end
     if (current_seq >= 0) begin
       slot = current_seq % 16;
       for (int l = 0; l < 4; l++) begin
@@ -210,8 +262,11 @@
     if (beat_index == 1024) begin
       if (row_mismatches > 4)
         fail($sformatf("row %0d: %0d mismatches in all", current_row, row_mismatches));
+      if (beats_off_cycle > 1)
+        $display("- row %0d: %0d data beats off their cycle in all", current_row, beats_off_cycle);
       beat_index = -1;
       packets_done++;
+      last_packet_end = t;
     end
   endtask
 
@@ -227,7 +282,7 @@
         fail($sformatf("header inside row %0d at beat %0d", current_row, beat_index));
         resolve_header(m_axis_tdata, t);
       end else begin
-        check_data_beat(m_axis_tdata, m_axis_tlast);
+        check_data_beat(m_axis_tdata, m_axis_tlast, t);
       end
     end
   endtask
@@ -248,6 +303,7 @@
     if (m_axis_tvalid && m_axis_tready)
       accept_beat(t);
     prev_stalled = m_axis_tvalid && !m_axis_tready;
+    stall_cycles += prev_stalled;
     prev_data = m_axis_tdata;
     prev_user = m_axis_tuser;
     prev_last = m_axis_tlast;

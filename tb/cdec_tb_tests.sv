@@ -322,9 +322,11 @@
     check_errcnt();
   endtask
 
+  // At N = 2 the header waits for the row's end, so the sink may stall only 242 cycles per row. We
+  // stall it in 10% of the cycles, about 114 over a packet.
   task automatic test_short_rows();
     watchdog_ns = 1.5e6;
-    run_short_case(20);
+    run_short_case(10);
   endtask
 
   task automatic test_two_lane();
@@ -536,6 +538,133 @@
              errcnt_model[0], value);
     errcnt_model[0] = value;
     check_errcnt();
+
+    late_column_errors();
+  endtask
+
+  // One column interface error in each part of a row, each in a row and partition of its own. Alternate
+  // rows put their errors in partitions 0 and 1 and in 2 and 3, so the next row is clean in that partition
+  // and its header flag tells an error flagged late from one flagged on the wrong row.
+  task automatic late_case(input int row, input int part, input bit missing, input int period, input int position,
+                           input string where);
+    string kind;
+    kind = missing ? "missing" : "unexpected";
+    if (missing)
+      add_withheld(row, part, period, position);
+    else
+      add_unexpected(row, part, period, position);
+    error_case[4 * row + part] = $sformatf("%s col_valid %s, expects bit %0d in the header of row %0d only",
+                                           kind, where, 32 + part, row);
+    $display("case row %0d partition %0d: %s", row, part, error_case[4 * row + part]);
+  endtask
+
+  // Rows go on from the earlier col_error rows with the sequencer stopped and the stream idle, so the
+  // readout is idle at each row's end and every header and beat can be held to its cycle.
+  task automatic late_column_errors();
+    localparam int N = 3;
+    localparam int ROWS = 8;
+    int first;
+    int packets_before;
+    int errors_before;
+    int last_sweep;
+    int after_sweep;
+    int final_period;
+    int sweep_cycles;
+    int result_end;
+    int value;
+    wait_stream_idle(5000);
+    exact_beat_cycles = 1;
+    load_coefficients(1008, 32);
+    first = rows_started;
+    packets_before = packets_done;
+    errors_before = errcnt_model[3];
+
+    // row layout at N = 3
+    last_sweep = 2 * N + 1;
+    after_sweep = next_period(last_sweep, N);
+    final_period = 2 * N + 3;
+    sweep_cycles = period_length(last_sweep, N);
+    result_end = LANES == 4 ? 262 : 518;
+
+    // body of the row
+    late_case(first, 0, 1, 1, 9, "in word 9 of the first sweep");
+    late_case(first, 1, 0, 1, 83, "in cycle P+83 of the first sweep");
+    late_case(first + 1, 2, 1, N + 3, 30, "in word 30 of a middle sweep");
+    late_case(first + 1, 3, 0, N + 3, 201, "in cycle P+201 of a middle sweep");
+    late_case(first + 2, 0, 1, last_sweep, 63, "in the last word of the last sweep");
+    late_case(first + 2, 1, 0, last_sweep, sweep_cycles - 1, "in the last cycle of the last sweep");
+
+    // around the partition's last result, S = P+2 of the last sweep
+    late_case(first + 3, 2, 0, after_sweep, 2 + result_end - 4 - sweep_cycles,
+              $sformatf("in cycle S+%0d, four cycles before the last result", result_end - 4));
+    late_case(first + 3, 3, 0, after_sweep, 2 + result_end - 3 - sweep_cycles,
+              $sformatf("in cycle S+%0d, three cycles before the last result", result_end - 3));
+
+    // spare periods (with two gain lanes period 2N+2 is the second half of the last sweep)
+    if (LANES == 4)
+      late_case(first + 4, 0, 0, 2 * N + 2, 131, "in cycle P+131 of spare period 2N+2");
+    else
+      late_case(first + 4, 0, 0, last_sweep, 256 + 131, "in cycle P+387 of the last sweep, within period 2N+2");
+    late_case(first + 4, 1, 0, final_period, 100, "in cycle P+100 of spare period 2N+3");
+
+    // the row's last four cycles, E-3 to E
+    late_case(first + 5, 2, 0, final_period, 252, "in cycle E-3");
+    late_case(first + 5, 3, 0, final_period, 253, "in cycle E-2");
+    late_case(first + 6, 0, 0, final_period, 254, "in cycle E-1");
+    late_case(first + 6, 1, 0, final_period, 255, "in cycle E, the last of the row");
+
+    // the first cycle of the next row, and the last cycle of the row after which the sequencer stops
+    late_case(first + 7, 2, 0, 0, 0, $sformatf("in cycle P of period 0, right after row %0d ends", first + 6));
+    late_case(first + 7, 3, 0, final_period, 255, "in cycle E of the last row before the stop");
+    add_unexpected(first + ROWS, 3, 0, 0);
+    $display("case row %0d partition 3: unexpected col_valid in cycle E+1 with the sequencer stopped, ignored",
+             first + ROWS - 1);
+
+    // ERRCNT of each case, read during the next row while its partitions see no error
+    start_rows(N);
+    for (int k = 1; k < ROWS; k++) begin
+      wait_row_period(first + k, 1, 8, 2 * (2 * N + 4) * 256);
+      if (k == ROWS - 1)
+        reg_write(TOP, A_CTRL, 0, 0);
+      for (int p = 2 * ((k - 1) % 2); p < 2 * ((k - 1) % 2) + 2; p++) begin
+        reg_read(p + 1, A_ERRCNT, value);
+        if (value != errcnt_model[p])
+          fail($sformatf("ERRCNT of partition %0d is %0d, expected %0d after row %0d (%s)", p, value,
+                         errcnt_model[p], first + k - 1, error_case[4 * (first + k - 1) + p]));
+      end
+    end
+    wait_packets(packets_before + ROWS, 4 * (2 * N + 4) * 256);
+    wait_stopped();
+    wait_stream_idle(5000);
+    if (errcnt_model[3] - errors_before != 4)
+      fail($sformatf("bench: %0d late errors counted in partition 3, the cases make 4",
+                     errcnt_model[3] - errors_before));
+    check_errcnt();
+    check_row_counters();
+  endtask
+
+  // One hold of the sink in the middle of a row's packet, then whether the next row was kept.
+  task automatic stall_packet(input int row, input int hold, input bit kept);
+    int stalls_before;
+    for (int k = 0; !(current_row == row && beat_index >= 100); k++) begin
+      if (k > 20000)
+        give_up($sformatf("row %0d to be part read", row));
+      @(posedge clk);
+    end
+    stalls_before = stall_cycles;
+    sink_mode = SINK_HOLD;
+    wait_cycles(hold);
+    sink_mode = SINK_READY;
+    for (int k = 0; !header_cycle.exists(row + 1) && !header_cycle.exists(row + 2); k++) begin
+      if (k > 20000)
+        give_up($sformatf("a header after row %0d", row));
+      @(posedge clk);
+    end
+    if (stall_cycles - stalls_before != hold)
+      fail($sformatf("bench: a hold of %0d cycles stalled %0d beats", hold, stall_cycles - stalls_before));
+    if (header_cycle.exists(row + 1) != kept)
+      fail($sformatf("after a stall of %0d cycles in row %0d, row %0d was %s", hold, row, row + 1,
+                     kept ? "dropped, expected kept" : "kept, expected dropped"));
   endtask
 
   // a sink stall long enough to drop rows
@@ -547,12 +676,24 @@
     power_on();
     load_coefficients(0, 32);
 
-    sink_mode = SINK_RANDOM;
-    sink_stall_percent = 30;
+    // Every row has an error in its last cycle, in partition row mod 4, so a dropped row's flag would
+    // show on the next header under a bit of its own.
+    for (int row = 0; row < 12; row++)
+      add_unexpected(row, row % 4, 7, 255);
+
+    // At N = 2 a row keeps the next one with up to 242 cycles of stall and loses it with 12 beats
+    // still owed, that is from 254.
+    sink_mode = SINK_READY;
     start_rows(2);
-    for (int k = 0; !(current_row == 1 && beat_index >= 100); k++) begin
+    stall_packet(0, 242, 1);
+    stall_packet(1, 254, 0);
+
+    // Random stalls stay well within the 242 cycles, so the drops that follow come from the holds.
+    sink_mode = SINK_RANDOM;
+    sink_stall_percent = 10;
+    for (int k = 0; !(current_row == 3 && beat_index >= 100); k++) begin
       if (k > 20000)
-        give_up("row 1 to be half read");
+        give_up("row 3 to be half read");
       @(posedge clk);
     end
     sink_mode = SINK_HOLD;
@@ -563,7 +704,7 @@
     wait_cycles(3600);
     sink_mode = SINK_RANDOM;
 
-    stop_after_row(9, 2);
+    stop_after_row(11, 2);
     sink_mode = SINK_HOLD;
     wait_cycles(20000);
     sink_mode = SINK_RANDOM;
@@ -572,6 +713,7 @@
     if (drops_total == 0)
       fail("the stall dropped no row");
     check_row_counters();
+    check_errcnt();
   endtask
 
   // Read back a burst to partition 0 from column 0 that was refused at first and written after.
@@ -818,7 +960,8 @@
     power_on();
     load_coefficients(0, 16);
 
-    // entry before the last sweep drops the row
+    // entry before the last sweep drops the row, whose error in its last cycle is only counted
+    add_unexpected(1, 2, 2, 255);
     start_rows(3);
     wait_row_period(1, 2, 60, 20000);
     mbist_en = 1;
@@ -875,6 +1018,7 @@
     wait_stream_idle(5000);
     check_row_counters();
     check_refused_counts();
+    check_errcnt();
   endtask
 
   // core reset alone, mid-packet and in a last sweep
@@ -895,7 +1039,7 @@
     reg_write(TOP, A_MBIST_INJECT, 16'h83, 16'h83);
     add_unexpected(0, 0, 1, 21);
     sink_mode = SINK_RANDOM;
-    sink_stall_percent = 25;
+    sink_stall_percent = 10;
     start_rows(2);
     wait_row_period(0, 2, 10, 10000);
     values = {32'h0000_4000, 32'h0000_4000, 32'h0000_4000};

@@ -22,9 +22,10 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # sources: package first, then the RTL, the kit's SRAM models and our clock gate
-rtl=("$root/rtl/cdec_pkg.sv")
-for file in "$root"/rtl/*.sv; do
-  [ "$file" = "$root/rtl/cdec_pkg.sv" ] || rtl+=("$file")
+rtl_dir=${RTL_DIR:-$root/rtl}
+rtl=("$rtl_dir/cdec_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/cdec_pkg.sv" ] || rtl+=("$file")
 done
 models=("$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -32,7 +33,7 @@ models=("$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2
 
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL $defines \
-  --x-initial unique --x-assign unique --build-jobs 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --x-initial unique --x-assign unique --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -I"$root/tb" --top-module cdec_tb --Mdir "$build/obj" -o cdec_tb \
   "${rtl[@]}" "${models[@]}" "$root/tb/cdec_tb.sv" > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"
