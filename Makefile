@@ -330,4 +330,5 @@ include $(ROOT)/mk/ci.mk
 include $(ROOT)/mk/checks.mk
 include $(ROOT)/mk/physical.mk
 include $(ROOT)/mk/handoff.mk
+include $(ROOT)/mk/eco.mk
 include $(ROOT)/mk/signoff.mk

@@ -1,32 +1,32 @@
 {
   "top": "cdec_top",
   "files": [
-    "rtl/cdec_pkg.sv",
-    "rtl/cdec_sync_2ff.sv",
-    "rtl/cdec_reset_sync.sv",
-    "rtl/cdec_clock_gate.sv",
-    "rtl/cdec_sram_2p_256x32.sv",
-    "rtl/cdec_sram_1p_256x64.sv",
-    "rtl/cdec_toggle_handshake.sv",
-    "rtl/cdec_ring_node.sv",
-    "rtl/cdec_col_if.sv",
-    "rtl/cdec_sweep_ctrl.sv",
-    "rtl/cdec_acc_lane.sv",
-    "rtl/cdec_gain_lane.sv",
-    "rtl/cdec_result_reg.sv",
-    "rtl/cdec_part_regs.sv",
-    "rtl/cdec_bist_collar.sv",
-    "rtl/cdec_part.sv",
-    "rtl/cdec_pipe.sv",
-    "rtl/cdec_sequencer.sv",
-    "rtl/cdec_linebuf_ctrl.sv",
-    "rtl/cdec_linebuf_collar.sv",
-    "rtl/cdec_readout.sv",
-    "rtl/cdec_out_fifo.sv",
-    "rtl/cdec_mbist_ctrl.sv",
-    "rtl/cdec_ring_master.sv",
-    "rtl/cdec_top_regs.sv",
-    "rtl/cdec_top.sv"
+    "build/eco/rtl/cdec_pkg.sv",
+    "build/eco/rtl/cdec_sync_2ff.sv",
+    "build/eco/rtl/cdec_reset_sync.sv",
+    "build/eco/rtl/cdec_clock_gate.sv",
+    "build/eco/rtl/cdec_sram_2p_256x32.sv",
+    "build/eco/rtl/cdec_sram_1p_256x64.sv",
+    "build/eco/rtl/cdec_toggle_handshake.sv",
+    "build/eco/rtl/cdec_ring_node.sv",
+    "build/eco/rtl/cdec_col_if.sv",
+    "build/eco/rtl/cdec_sweep_ctrl.sv",
+    "build/eco/rtl/cdec_acc_lane.sv",
+    "build/eco/rtl/cdec_gain_lane.sv",
+    "build/eco/rtl/cdec_result_reg.sv",
+    "build/eco/rtl/cdec_part_regs.sv",
+    "build/eco/rtl/cdec_bist_collar.sv",
+    "build/eco/rtl/cdec_part.sv",
+    "build/eco/rtl/cdec_pipe.sv",
+    "build/eco/rtl/cdec_sequencer.sv",
+    "build/eco/rtl/cdec_linebuf_ctrl.sv",
+    "build/eco/rtl/cdec_linebuf_collar.sv",
+    "build/eco/rtl/cdec_readout.sv",
+    "build/eco/rtl/cdec_out_fifo.sv",
+    "build/eco/rtl/cdec_mbist_ctrl.sv",
+    "build/eco/rtl/cdec_ring_master.sv",
+    "build/eco/rtl/cdec_top_regs.sv",
+    "build/eco/rtl/cdec_top.sv"
   ],
   "inc": [],
   "clocks": [

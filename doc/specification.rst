@@ -207,9 +207,16 @@ BIST.
 Column interface errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A missing or unexpected ``col_valid`` adds one to ``ERRCNT`` and marks the row. The mark is held until the
-row's results leave and is driven on ``res_error`` beside them, which lets the top set the partition's flag
-in the row header. The word itself is used as it stands.
+A missing or unexpected ``col_valid`` adds one to ``ERRCNT`` and marks the row in which it arrives at the
+south pins, up to and including the row's last cycle. The word itself is used as it stands. The mark follows
+the error check's pipeline, so the partition clears it in step with the first cycle of the next row's period
+0 at the pins, not with the broadcast. At that point the finished row's mark moves to ``res_error``, which
+holds it for the whole next row, and while the sequencer is stopped ``res_error`` follows the mark. The top
+reads ``res_error`` once the row has ended (section Readout).
+
+Release 1.0 drove the mark beside the row's results instead, so an error after the last result, in the
+spare periods, was counted but marked no header, and one in the last four cycles marked the next row. Release
+1.1 changed this by a functional ECO (design review row 27).
 
 Top
 ---
@@ -244,8 +251,11 @@ fixed.
 Readout
 ~~~~~~~
 
-Once a window has ended the readout drains the buffers in column order, buffer 0 first. It sends the header
-beat (row number, dropped rows, the four error flags and N), then 1,024 data beats with ``m_axis_tlast`` on
+Once a row has ended the readout drains the buffers in column order, buffer 0 first. The sequencer gives the
+readout the row's number and N early in the spare periods, and a second strobe 16 cycles after the row's
+last broadcast tick, when the partitions' ``res_error`` flags of the row have come back through the line
+buffers' registers and the two stages to the middle. The readout then sends the header beat (row number,
+dropped rows, the four error flags and N), then 1,024 data beats with ``m_axis_tlast`` on
 the last. Reads are issued against credits in the output FIFO beside the ``m_axis_*`` pins, and a read is
 counted against the FIFO from the cycle it is issued. The read data are registered at about 1.3 mm on the
 way in, and the inner buffers take an extra stage on the way out, so every buffer answers five cycles after
@@ -257,22 +267,23 @@ own pop, its pointers and the credit counters never see ``m_axis_tready`` direct
 
 The buffers are single-port, so writes and reads must never meet on one buffer. If the readout has not
 issued its last read of the previous row when a window opens, the new row is dropped whole, nothing is
-written in that window and the next header counts it. A drain fits between windows when the sink keeps
-up, including the two-lane build at N = 2.
+written in that window and the next header counts it. The drain starts 14 cycles after the row's last cycle
+at the south pins, and the next window is decided in cycle S+4 of the next row, (2N+1)*256+7 cycles after
+that last cycle. A drain fits when the sink keeps up.
 
-======  ==========  ==========  ========  ============  ===========
-N       Gain lanes  Row         Window    Between       Spare after
-                    (cycles)    (cycles)  windows       1,024 reads
-======  ==========  ==========  ========  ============  ===========
-128     4           66,560      256       66,304        65,280
-2       4           2,048       256       1,792         768
-2       2           2,048       512       1,536         512
-1       2           1,536       512       1,024         0
-======  ==========  ==========  ========  ============  ===========
+======  ==========  ==========  ====================  ===========
+N       Gain lanes  Row         Row end to next       Spare after
+                    (cycles)    window decision       1,038 cycles
+======  ==========  ==========  ====================  ===========
+128     4           66,560      65,799                64,754
+2       4           2,048       1,287                 242
+2       2           2,048       1,288                 243
+======  ==========  ==========  ====================  ===========
 
-The spare cycles are what the sink can stall in a row without a drop, less the few cycles of the read
-pipeline. At N = 128 that is about 65,000 cycles. At N = 1 nothing is left for the pipeline, and with two
-gain lanes every second row would be dropped. N therefore starts at 2.
+The spare cycles are what the sink can stall in a row without a drop, after the header's 14 cycles and the
+1,024 beats. At N = 128 that is about 65,000 cycles. At N = 2 the sink must be ready in all but about 240
+cycles of a row, and at N = 1 no row could follow a kept one, so N starts at 2. Release 1.0 sent the header
+in the row's first spare period, which gave about 490 cycles more (design review row 28).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -391,6 +402,8 @@ func       ``mbist_en = 0``, ``test_mode = 0``,            ``clk`` 140 MHz, ``ri
 mbist      ``mbist_en = 1``, ``test_mode = 0``,            ``clk`` 140 MHz, ``ring_clk`` 20 MHz
            ``scan_en = 0``
 shift      ``test_mode = 1``, ``scan_en = 1``              both 20 MHz, in phase
+capture    ``mbist_en = 0``, ``test_mode = 1``,            20 MHz, one of the two pulsed in each
+           ``scan_en = 0``                                 tester cycle (integration notes)
 =========  ==============================================  ====================================
 
 Scan
