@@ -3,18 +3,20 @@
 FLOW_RESULTS = $(ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 CHECKS_OUT := $(ROOT)/build/checks
 
-# Inputs, to be pointed at the final databases and netlists once they exist
+# Inputs, to be pointed at the final databases and netlists once they exist. The RTL and the
+# synthesized netlists are release 1.1's, the released RTL with the ECO's patch.
 SCAN_PART_ODB ?= $(call FLOW_RESULTS,cdec_part)/3_place.odb
 SCAN_TOP_ODB ?= $(call FLOW_RESULTS,cdec_top)/3_place.odb
-XPROP_RTL ?= $(ROOT)/rtl
-LATENCY_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
-BIST_TOP_NETLIST ?= $(ROOT)/build/flow/cdec_top/synth/cdec_top.v
-BIST_PART_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
+CHECK_RTL ?= $(ROOT)/build/eco/rtl
+XPROP_RTL ?= $(CHECK_RTL)
+LATENCY_NETLIST ?= $(ROOT)/build/eco/cdec_part/synth/cdec_part.v
+BIST_TOP_NETLIST ?= $(ROOT)/build/eco/cdec_top/synth/cdec_top.v
+BIST_PART_NETLIST ?= $(ROOT)/build/eco/cdec_part/synth/cdec_part.v
 RANDOM_START_SEEDS ?= 1-200
 RANDOM_START_NETLIST_SEEDS ?= 1-40
 RANDOM_START_TESTS ?= bist_busy workload
-RANDOM_START_TOP_NETLIST ?= $(ROOT)/build/flow/cdec_top/synth/cdec_top.v
-RANDOM_START_PART_NETLIST ?= $(ROOT)/build/flow/cdec_part/synth/cdec_part.v
+RANDOM_START_TOP_NETLIST ?= $(ROOT)/build/eco/cdec_top/synth/cdec_top.v
+RANDOM_START_PART_NETLIST ?= $(ROOT)/build/eco/cdec_part/synth/cdec_part.v
 RANDOM_START_JOBS ?= 8
 
 .PHONY: check-all check-faults check-scan check-scan-fault check-xprop check-xprop-fault \
@@ -31,17 +33,17 @@ check-scan:
 check-scan-fault:
 	$(ROOT)/checks/scan/fault.sh $(SCAN_PART_ODB) $(CHECKS_OUT)/scan_fault
 
-check-xprop:
+check-xprop: eco-rtl
 	$(ROOT)/checks/xprop/run.sh $(XPROP_RTL) $(CHECKS_OUT)/xprop
 
 check-xprop-fault:
 	$(ROOT)/checks/xprop/fault.sh $(CHECKS_OUT)/xprop_fault
 
 # Four gain lanes and two on the RTL, then the netlist (LATENCY_NETLIST= leaves it out)
-check-latency:
-	$(ROOT)/checks/latency/run.sh "" $(CHECKS_OUT)/latency_rtl
-	$(ROOT)/checks/latency/run.sh "" $(CHECKS_OUT)/latency_two_lanes +define+CDEC_GAIN_LANES=2
-	$(if $(LATENCY_NETLIST),$(ROOT)/checks/latency/run.sh $(LATENCY_NETLIST) $(CHECKS_OUT)/latency_netlist)
+check-latency: eco-rtl
+	RTL_DIR=$(CHECK_RTL) $(ROOT)/checks/latency/run.sh "" $(CHECKS_OUT)/latency_rtl
+	RTL_DIR=$(CHECK_RTL) $(ROOT)/checks/latency/run.sh "" $(CHECKS_OUT)/latency_two_lanes +define+CDEC_GAIN_LANES=2
+	$(if $(LATENCY_NETLIST),RTL_DIR=$(CHECK_RTL) $(ROOT)/checks/latency/run.sh $(LATENCY_NETLIST) $(CHECKS_OUT)/latency_netlist)
 
 check-latency-fault:
 	$(ROOT)/checks/latency/fault.sh $(CHECKS_OUT)/latency_fault
@@ -53,8 +55,8 @@ check-bist-netlist-fault:
 	$(ROOT)/checks/bist/fault.sh $(BIST_TOP_NETLIST) $(BIST_PART_NETLIST) $(CHECKS_OUT)/bist_fault
 
 # The bench from random starts on the RTL and the synthesized netlists (start 2 and all ones always run)
-check-random-start:
-	$(ROOT)/checks/random_start/run.sh --seeds $(RANDOM_START_SEEDS) --netlist-seeds $(RANDOM_START_NETLIST_SEEDS) \
+check-random-start: eco-rtl
+	$(ROOT)/checks/random_start/run.sh --rtl $(CHECK_RTL) --seeds $(RANDOM_START_SEEDS) --netlist-seeds $(RANDOM_START_NETLIST_SEEDS) \
 	  --tests "$(RANDOM_START_TESTS)" --jobs $(RANDOM_START_JOBS) \
 	  --netlists $(RANDOM_START_TOP_NETLIST) $(RANDOM_START_PART_NETLIST) $(CHECKS_OUT)/random_start
 

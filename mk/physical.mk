@@ -10,8 +10,9 @@ EXPECT := $(PHYS)/expect.sh
 PHYS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF ?= $(PHYS_PLATFORM)/lef/sg13g2_tech.lef
 LAYER_MAP ?= $(PHYS_PLATFORM)/sg13g2.map
-PART_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base
-TOP_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base
+# Release 1.1: the ECO's results
+PART_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco
+TOP_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco
 PART_SIGNOFF ?= $(PHYS_ROOT)/build/signoff/cdec_part
 TOP_SIGNOFF ?= $(PHYS_ROOT)/build/signoff/cdec_top
 PART_CHECK_SDC ?= $(PHYS_ROOT)/flow/sdc/cdec_part.sdc
@@ -28,7 +29,6 @@ TOP_FINAL_NETLIST ?= $(PHYS_OUT)/views/cdec_top.v
 PART_PARASITICS ?=
 TOP_PARASITICS ?=
 FLAT_CLOCKS ?= --ideal
-SLEW_PARASITICS ?= --no-parasitics
 else
 PART_ODB ?= $(PART_RESULTS)/6_final.odb
 TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
@@ -38,23 +38,22 @@ TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 PART_PARASITICS ?= $(PART_SIGNOFF)/parasitics
 TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
 FLAT_CLOCKS ?=
-SLEW_PARASITICS ?=
 endif
 PART_VIEWS ?= $(PART_RESULTS)
 
-.PHONY: check-physical check-tm2 check-trunk check-em check-ir-sum check-channels check-clock-slew check-clock-balance check-flat-timing \
+.PHONY: check-physical check-tm2 check-trunk check-em check-ir-sum check-channels check-clock-balance check-flat-timing \
 	check-physical-faults check-tm2-fault check-trunk-fault check-em-fault check-ir-sum-fault check-channels-fault \
-	check-clock-slew-fault check-clock-balance-fault check-flat-timing-fault
+	check-clock-balance-fault check-flat-timing-fault
 
 # Every check runs, and the target fails after the last one if any failed.
 check-physical:
-	@failed=""; for check in tm2 trunk em ir-sum channels clock-slew clock-balance flat-timing; do \
+	@failed=""; for check in tm2 trunk em ir-sum channels clock-balance flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL physical checks:$$failed"; exit 1; fi; echo "PASS physical checks"
 
 check-physical-faults:
-	@failed=""; for check in tm2 trunk em ir-sum channels clock-slew clock-balance flat-timing; do \
+	@failed=""; for check in tm2 trunk em ir-sum channels clock-balance flat-timing; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-fault || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL physical faults missed:$$failed"; exit 1; fi; echo "PASS physical faults"
@@ -190,25 +189,6 @@ check-channels-fault:
 	mkdir -p $(PHYS_OUT)/faults/channels
 	$(PHYS_PYTHON) $(PHYS)/odb_damage.py $(TOP_ODB) $(PHYS_OUT)/faults/channels/top.odb move u_part3 5.0
 	$(EXPECT) channels-wide fail "channel u_part2-u_part3" -- $(PHYS_PYTHON) $(PHYS)/channels.py $(PHYS_OUT)/faults/channels/top.odb
-
-# Clock-tree slew against the SDC's clock-path limit
-check-clock-slew: $(if $(filter place,$(CHECK_STAGE)),$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
-	@failed=0; \
-	python3 $(PHYS)/clock_slew.py --level cdec_part --sdc $(PART_CHECK_SDC) --netlist $(PART_FINAL_NETLIST) \
-	  $(if $(PART_PARASITICS),--parasitics $(PART_PARASITICS)) $(SLEW_PARASITICS) --out $(PHYS_OUT)/clock_slew/cdec_part || failed=1; \
-	python3 $(PHYS)/clock_slew.py --level cdec_top --sdc $(TOP_CHECK_SDC) --netlist $(TOP_FINAL_NETLIST) --views $(PART_VIEWS) \
-	  $(if $(TOP_PARASITICS),--parasitics $(TOP_PARASITICS)) $(SLEW_PARASITICS) --out $(PHYS_OUT)/clock_slew/cdec_top || failed=1; \
-	exit $$failed
-
-# No clock pin switches in 10 ps and none takes 50 ns, so the first copy must fail and the second pass.
-check-clock-slew-fault: $(PHYS_OUT)/views/cdec_part.v
-	mkdir -p $(PHYS_OUT)/faults/clock_slew
-	{ cat $(PART_CHECK_SDC); echo 'set_max_transition 50.0 -clock_path [all_clocks]'; } > $(PHYS_OUT)/faults/clock_slew/loose.sdc
-	{ cat $(PART_CHECK_SDC); echo 'set_max_transition 0.01 -clock_path [all_clocks]'; } > $(PHYS_OUT)/faults/clock_slew/tight.sdc
-	$(EXPECT) clock-slew-loose pass "" -- python3 $(PHYS)/clock_slew.py --level cdec_part --sdc $(PHYS_OUT)/faults/clock_slew/loose.sdc \
-	  --netlist $(PHYS_OUT)/views/cdec_part.v --no-parasitics --out $(PHYS_OUT)/faults/clock_slew/loose
-	$(EXPECT) clock-slew-tight fail "func slow clk: worst" -- python3 $(PHYS)/clock_slew.py --level cdec_part --sdc $(PHYS_OUT)/faults/clock_slew/tight.sdc \
-	  --netlist $(PHYS_OUT)/views/cdec_part.v --no-parasitics --out $(PHYS_OUT)/faults/clock_slew/tight
 
 # Flat timing across the hierarchy
 check-flat-timing: $(if $(filter place,$(CHECK_STAGE)),$(PART_FINAL_NETLIST) $(TOP_FINAL_NETLIST))

@@ -29,7 +29,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
 	echo "PASS signoff"
 
-# Partition, to GDS and its timing views
+# Partition: release 1.0 to GDS and its timing views, which the release 1.0 top is built on, then
+# release 1.1's ECO on that database
 signoff-part-build: clean-part
 	$(MAKE) --no-print-directory part-place
 	$(MAKE) --no-print-directory part-cts
@@ -38,13 +39,17 @@ signoff-part-build: clean-part
 	$(MAKE) --no-print-directory part-eco
 	$(MAKE) --no-print-directory part-final
 	$(MAKE) --no-print-directory part-final-views
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory part-eco-functional
+	$(MAKE) --no-print-directory part-eco-final
+	$(MAKE) --no-print-directory part-eco-views
 
 # The test cases, generated again for the comparison with the committed ones
 signoff-part:
 	python3 $(ROOT)/model/gen_cases.py --root $(ROOT)/build/rebuilt
 	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Top, to GDS on the partition's final views
+# Top: release 1.0 to GDS on release 1.0's partition views, then release 1.1's ECO on that database
 signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts
@@ -53,14 +58,16 @@ signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-route-timing
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-final TOP_FILL=
-	$(MAKE) --no-print-directory top-final-views
+	$(MAKE) --no-print-directory top-eco-functional
+	$(MAKE) --no-print-directory top-eco-final
+	$(MAKE) --no-print-directory top-eco-views
 
 signoff-top:
 	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final databases and netlists
 # The BIST run with an injected fail goes into the hand-off's log too, so it reads the same netlists.
-FINAL_CHECK_INPUTS = SCAN_PART_ODB=$(call results,cdec_part)/6_final.odb SCAN_TOP_ODB=$(call results,cdec_top)/6_final.odb \
+FINAL_CHECK_INPUTS = SCAN_PART_ODB=$(ECO_PART_RESULTS)/6_final.odb SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
 	LATENCY_NETLIST=$(PART_SIGNED)/layout/final.v \
 	BIST_TOP_NETLIST=$(TOP_SIGNED)/layout/final.v BIST_PART_NETLIST=$(PART_SIGNED)/layout/final.v
 
