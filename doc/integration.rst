@@ -46,10 +46,10 @@ Clock         Pin                          Period                 Uncertainty   
                                                                   (setup / hold)
 ============  ===========================  =====================  ================  ==================
 ``clk``       north edge, x = 3,429.6 um,  7.1428 ns (140 MHz),   0.2 / 0.05 ns     from the chip's
-              Metal2                       50 ns in scan shift                      clock pad
+              Metal2                       50 ns in scan                            clock pad
 ``ring_clk``  west edge, y = 702.66 um,    50 ns (20 MHz)         1.5 / 0.05 ns     asynchronous to
               Metal3                                                                ``clk``, in phase
-                                                                                    in scan shift
+                                                                                    in scan
 ============  ===========================  =====================  ================  ==================
 
 The chip's jitter and the skew between the block and its neighbours must fit in these uncertainties. The
@@ -126,29 +126,34 @@ counts from the mean clock arrival at the block's port registers and "pin" from 
      - From
      - Assumed driver and load
    * - ``col_bits``, ``col_valid`` in, ``col_req``, ``col_start``, ``col_phase``, ``col_reset`` out
-     - func, mbist, shift
+     - all
      - 2.9 ns
      - mean
      - sg13g2_buf_4, 10 fF
    * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` out
-     - func, mbist, shift
+     - all
      - 3.6 ns
      - mean
      - sg13g2_buf_4, 20 fF
    * - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
-     - func, mbist (shift)
+     - func, mbist (shift, capture)
      - 22 ns
      - pin (mean)
      - sg13g2_buf_4, 10 fF
    * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out``, ``mbist_done``, ``mbist_fail`` out
      - all
-     - 15% of the ``clk`` period (1.07 ns, 7.5 ns in shift)
+     - 15% of the ``clk`` period (1.07 ns, 7.5 ns in shift and capture)
      - mean
      - sg13g2_buf_4, 10 fF
    * - ``rst_n``, ``ring_rst_n``, ``mbist_en``
-     - all
+     - func, mbist, shift
      - asynchronous, one ``clk`` period on the wire, no hold check
      - .
+     - sg13g2_buf_4
+   * - ``rst_n``, ``ring_rst_n`` in
+     - capture
+     - 7.5 ns, against both clocks
+     - mean
      - sg13g2_buf_4
    * - ``clk``, ``ring_clk``
      - all
@@ -156,7 +161,8 @@ counts from the mean clock arrival at the block's port registers and "pin" from 
      - .
      - sg13g2_buf_4
 
-In shift the ring budgets count from the mean arrival, as the other ports' do.
+In shift and capture the ring budgets count from the mean arrival, as the other ports' do. In capture
+``mbist_en`` is held at 0.
 
 Power
 -----
@@ -227,6 +233,8 @@ mbist      ``mbist_en = 1``, ``test_mode = 0``,            as in func
            ``scan_en = 0``
 shift      ``test_mode = 1``, ``scan_en = 1``,             both 20 MHz from the tester, in phase
            ``rst_n = 1``, ``ring_rst_n = 1``
+capture    ``test_mode = 1``, ``scan_en = 0``,             one of the two pulsed in each 50 ns tester cycle,
+           ``mbist_en = 0``                                in phase with the shift clocks
 =========  ==============================================  ==================================================
 
 The constraints hold each mode by case analysis on ``mbist_en``, ``test_mode`` and ``scan_en``, so these are
@@ -234,8 +242,7 @@ static within a mode. BIST is entered from func by raising ``mbist_en`` (see Mem
 setting ``test_mode`` and ``scan_en`` with both clocks at 20 MHz and in phase. Both resets must stay high
 while the chains shift, because ``test_mode`` bypasses the reset synchronizers and a low reset would clear the
 flip-flops directly. With ``scan_en`` at 0 and ``test_mode`` at 1 the flip-flops capture their functional
-inputs. The constraints have no capture mode. Shift mode times every path at 50 ns for setup and within each
-clock for hold, and no mode checks hold on functional paths between ``clk`` and ``ring_clk``.
+inputs, as described in section Scan.
 
 The clock gates are open in test mode, and the macros' enables come from flip-flops on the chains, so the
 macros are written with chain data during scan. After scan, as after BIST, both resets must be applied and
@@ -309,6 +316,65 @@ each partition (8+8p on)    179, 179, 180, 179, 179, 180, 179, 180      1,435
 ==========================  =========================================  ===================
 
 The lengths are those that the project's scan shift check measured through every chain of both final layouts.
+
+Capture
+~~~~~~~
+
+Once the chains are loaded, ``scan_en`` falls to 0 and the flip-flops take their functional inputs in one or
+more capture cycles, with ``test_mode`` still at 1 and ``mbist_en`` at 0. The tester runs these cycles at the
+shift rate, 50 ns each and in phase with the shift clocks, and pulses exactly one clock in each cycle, ``clk``
+or ``ring_clk``. A pattern that needs both domains takes two capture cycles. Since ``test_mode`` bypasses the
+reset synchronizers and opens every clock gate, capture uses paths that func never times, so the constraints
+have a capture mode of their own.
+
+==============================  ==================================================================
+Capture mode                    Treatment
+==============================  ==================================================================
+``clk``, ``ring_clk``           50 ns each, setup and hold timed within each clock at every corner
+paths between the clocks        bounded by one tester cycle (50 ns), no hold check
+``rst_n``, ``ring_rst_n``       test inputs, 7.5 ns against both clocks, so recovery and removal
+                                are timed at every flip-flop through the bypass
+``scan_in``, ``scan_out``       7.5 ns, as in shift
+``scan_en``, ``test_mode``,     held at 0, 1 and 0
+``mbist_en``
+other ports                     functional budgets, the ring's from the mean arrival
+==============================  ==================================================================
+
+With one clock per cycle, a path from a ``clk`` flip-flop to a ``ring_clk`` flip-flop (or back) is launched
+in one capture cycle and taken, if at all, in a later one, at least 50 ns afterwards. So we bound those paths
+by 50 ns instead of timing them against a common edge, and check no hold between the clocks, since only a
+cycle that pulsed both could break it. Exclusive clock groups would describe the procedure too, but they leave
+the paths with no bound at all, which sign-off does not accept.
+
+In shift the resets are held high and treated as asynchronous, as in func. A capture pattern may assert or
+release them, and with the synchronizers bypassed the port drives the reset pins of both domains directly. We
+therefore time them like ``scan_in``, against whichever clock is pulsed. Inside the partitions the same
+holds, with 11 ns at their pins (7.5 ns at the top's port and 3.5 ns of wire to the far partition).
+
+The tester must:
+
+- pulse at most one of ``clk`` and ``ring_clk`` in a capture cycle
+- change ``rst_n``, ``ring_rst_n`` and ``scan_in`` within 7.5 ns of the cycle's clock edge
+- change ``scan_en`` and ``test_mode`` only in a cycle in which neither clock is pulsed, because every mode
+  holds them by case analysis and their own edges are not timed
+- keep ``mbist_en`` at 0
+
+A capture cycle that pulses both clocks is not timed, and may capture wrong data wherever a path crosses
+between them. At the top, the partitions are timed through their timing views, which are written in func
+mode. What ``test_mode`` changes inside a partition is covered by the partition's own capture timing.
+
+The capture mode was timed by sign-off's timing and crossings checks on the release 1.0 layouts of both
+levels, and every path meets. Its worst hold is the same path as in func at both levels, and its worst
+removal is on a reset synchronizer's own flip-flop.
+
+==========  ======  ================  ===============  ===================  ==================
+Level       Corner  Setup slack (ns)  Hold slack (ns)  Recovery slack (ns)  Removal slack (ns)
+==========  ======  ================  ===============  ===================  ==================
+partition   slow    16.488            0.089            35.54                0.314
+partition   fast    19.575            0.032            36.74                0.073
+top         slow    21.286            0.195            34.82                0.979
+top         fast    23.106            0.050            39.35                0.360
+==========  ======  ================  ===============  ===================  ==================
 
 Hand-off views
 --------------
@@ -402,8 +468,7 @@ Both levels pass every check of their sign-off, and the project's own checks pas
        (+0.035 ns flat). Both pass, but they are what the ECOs leave after the final extraction.
      - release 1.0 sign-off runs, flat timing
    * - Scan capture
-     - The constraints have no capture mode. Shift mode times every path at 50 ns within each clock, and no
-       mode checks hold on functional paths between ``clk`` and ``ring_clk`` with both clocks in phase, so a
-       capture cycle that launches and captures across the two clocks is not timed. Scan also writes the
-       macros, so the coefficients must be loaded again after a scan test.
-     - this document, section Operation
+     - The capture mode meets at both levels in sign-off's timing and crossings checks on the release 1.0
+       layouts, but no full sign-off run has included it yet. A capture cycle that pulses both clocks is not
+       timed. Scan also writes the macros, so the coefficients must be loaded again after a scan test.
+     - this document, section Scan

@@ -8,7 +8,7 @@ HANDOFF_BIST ?= $(CHECKS_OUT)/bist
 HANDOFF_BIST_FAULT ?= $(CHECKS_OUT)/bist_fault
 HANDOFF_CHECKS := $(ROOT)/checks/handoff
 HANDOFF_FLOW := $(ROOT)/flow/handoff
-HANDOFF_MODES := func mbist shift
+HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow typ fast
 
 .PHONY: handoff handoff-part handoff-top handoff-power handoff-bist handoff-manifest handoff-faults

@@ -25,6 +25,23 @@ sdc = ["flow/sdc/cdec_part.sdc"]
 name = "shift"
 sdc = ["flow/sdc/cdec_part.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/cdec_part.sdc"]
+
+# Scan capture, one clock pulsed per tester cycle at the shift rate
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
 # South pins: the top's 2.9 ns, its south buffer and 20 um of wire, and 0.15 ns between the trees
 [[timing.port]]
 name = ["col_*"]
@@ -60,11 +77,18 @@ load_ff = 20
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 11.0]
 output_ns = [0.0, 11.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The tester drives the resets in capture as it drives the scan inputs
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 11.0]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "test_mode", "scan_en"]

@@ -31,10 +31,27 @@ sdc = ["flow/sdc/cdec_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/cdec_top.sdc"]
 
-# Shift mode keeps the functional port budgets
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/cdec_top.sdc"]
+
+# Scan capture, one clock pulsed per tester cycle at the shift rate
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# Both scan modes keep the functional port budgets
 [[timing.port]]
 name = ["col_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
@@ -42,7 +59,7 @@ load_ff = 10
 
 [[timing.port]]
 name = ["m_axis_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
@@ -50,7 +67,7 @@ load_ff = 20
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
 driver = "sg13g2_buf_4"
@@ -63,6 +80,13 @@ input_pct = [0, 15]
 output_pct = [0, 15]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The tester drives the resets in capture as it drives the other test inputs
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+input_pct = [0, 15]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "mbist_en", "test_mode", "scan_en"]
@@ -107,6 +131,13 @@ from = ["scan_in*"]
 to = ["u_part*.scan_in*"]
 modes = ["func", "mbist"]
 reason = "scan data, shifted only in shift mode, where the clocks are in phase; scan_en holds the partitions' scan muxes off in func and mbist"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["capture"]
+reason = "scan data, not taken in capture, where scan_en holds the partitions' scan muxes off; the path is bounded by one tester period"
 
 # Scan
 [[inserted]]

@@ -18,7 +18,7 @@ parser.add_argument("--top-parasitics", default="", help="signoff's parasitics f
 parser.add_argument("--part-parasitics", default="", help="signoff's parasitics folder of the partition")
 parser.add_argument("--sdc", required=True, help="the top's constraints")
 parser.add_argument("--part-sdc", required=True, help="the partition's constraints, for the pins that it holds in each mode")
-parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift"])
+parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift", "capture"])
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"], choices=sorted(CELLS))
 parser.add_argument("--instances", nargs="+", default=[f"u_part{p}" for p in range(4)])
 parser.add_argument("--paths", type=int, default=5, help="worst endpoints listed for each mode, corner and side")

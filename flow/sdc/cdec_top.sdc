@@ -7,12 +7,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode func
 }
-if {$mode ni {func mbist shift}} {
-    error "cdec_top.sdc: SIGNOFF_MODE is $mode, expected func, mbist or shift"
+if {$mode ni {func mbist shift capture}} {
+    error "cdec_top.sdc: SIGNOFF_MODE is $mode, expected func, mbist, shift or capture"
 }
 
 # Clocks
-set clk_period [expr {$mode eq "shift" ? 50.0 : 7.1428}]
+set clk_period [expr {$mode in {shift capture} ? 50.0 : 7.1428}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
@@ -30,6 +30,7 @@ set_timing_derate -late -net_delay 1.05
 # Each mode is held by its control pins. mbist_en is a static level that only
 # reaches its synchronizer, so holding it keeps the BIST controller idle in func
 # and running in mbist. In shift it is left free and bounded as an asynchronous input.
+# The tester holds it low in capture.
 switch -- $mode {
     func {
         set_case_analysis 0 [get_ports mbist_en]
@@ -44,6 +45,11 @@ switch -- $mode {
     shift {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        set_case_analysis 0 [get_ports mbist_en]
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
     }
 }
 
@@ -75,8 +81,8 @@ set_output_delay {*}$outside -min 0.0 $north_outputs
 
 # Ring, west edge
 # The ring budgets count from the ring_clk pin in func and mbist. The limits give
-# shift no ring entry, so there the same 22 ns count from the mean arrival.
-if {$mode eq "shift"} {
+# shift and capture no ring entry, so there the same 22 ns count from the mean arrival.
+if {$mode in {shift capture}} {
     set ring_outside [at_mean_arrival ring_clk]
 } else {
     set ring_outside [list -clock ring_clk]
@@ -98,19 +104,33 @@ set_output_delay {*}$outside -max $test_delay $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # Resets and mbist_en
-# These are asynchronous. The resets are released through the reset
-# synchronizers of each level (or go straight to the flops in test mode), and
-# mbist_en through a two-flop synchronizer, so their wires get a bound of one
-# core period and no hold check. The zero input delays only give the timer a
-# start, because it counts an unclocked input's paths to D pins as unconstrained.
-set async_ports [get_ports {rst_n ring_rst_n mbist_en}]
-set_input_delay -clock clk 0.0 [get_ports {rst_n mbist_en}]
-set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from $async_ports
-set_false_path -hold -from $async_ports
+if {$mode ne "capture"} {
+    # These are asynchronous. The resets are released through the reset
+    # synchronizers of each level (or go straight to the flops in shift), and
+    # mbist_en through a two-flop synchronizer, so their wires get a bound of one
+    # core period and no hold check. The zero input delays only give the timer a
+    # start, because it counts an unclocked input's paths to D pins as unconstrained.
+    set async_ports [get_ports {rst_n ring_rst_n mbist_en}]
+    set_input_delay -clock clk 0.0 [get_ports {rst_n mbist_en}]
+    set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
+    set_max_delay $clk_period -ignore_clock_latency -from $async_ports
+    set_false_path -hold -from $async_ports
+} else {
+    # In capture the tester drives both resets like scan_in, and test mode takes
+    # each one past the synchronizers of both levels to the reset pins of both
+    # domains. They get the test ports' budget against both clocks, so recovery
+    # and removal are timed at every flop in the clock that is pulsed. mbist_en
+    # is held low, and its delay only keeps the port from counting as unconstrained.
+    set reset_ports [get_ports {rst_n ring_rst_n}]
+    set_input_delay -clock clk 0.0 [get_ports mbist_en]
+    set_input_delay {*}$outside -max $test_delay $reset_ports
+    set_input_delay {*}$outside -min 0.0 $reset_ports
+    set_input_delay {*}$ring_outside -max $test_delay -add_delay $reset_ports
+    set_input_delay {*}$ring_outside -min 0.0 -add_delay $reset_ports
+}
 
 # Crossings between clk and ring_clk
-if {$mode ne "shift"} {
+if {$mode in {func mbist}} {
     # The clocks are asynchronous in func and mbist. Every crossing is a two-flop
     # synchronizer or held data behind one, so one core period bounds the data in
     # place of a timed path, and hold is not checked.
@@ -124,7 +144,7 @@ if {$mode ne "shift"} {
     # delay's reference arrival with no latency at capture, so those paths get one
     # ring_clk period instead.
     set_max_delay 50.0 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
-} else {
+} elseif {$mode eq "shift"} {
     # In shift the clocks are in phase and scan_en selects the scan input of every
     # flop. The kit's scan flops check D without a condition, so hold is cut on the
     # functional D pins between the clocks, while the chains and their lockup
@@ -133,4 +153,14 @@ if {$mode ne "shift"} {
     set core_d_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
     set_false_path -hold -from [get_clocks clk] -to $ring_d_pins
     set_false_path -hold -from [get_clocks ring_clk] -to $core_d_pins
+} else {
+    # The capture procedure pulses only one of clk and ring_clk in a tester cycle,
+    # so a path from one clock to the other is launched in one capture cycle and
+    # taken, if at all, in a later one. One tester period bounds it in place of a
+    # timed path, and hold is not checked between the clocks. Exclusive clock
+    # groups would leave these paths with no bound at all.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
