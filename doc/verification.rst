@@ -106,14 +106,22 @@ A run is selected with ``+test=NAME``. The review rows are those of the design r
    * - bist_busy
      - ``mbist_en`` raised while rows convert, before a last sweep (the row is dropped) and during one (the
        row finishes and BIST waits for its packet), then rows starting again with ``CTRL.run`` still set.
+       An error in the last cycle of the dropped row is counted in ``ERRCNT`` and flags no header.
      - 11
    * - backpressure
-     - Random stalls with no beat lost, then a stall long enough to drop a row, with ``DROPPED`` and the
-       next header counting it.
+     - At N = 2 one hold of 242 cycles in a packet keeps the next row and one of 254 drops it. Then random
+       stalls with no beat lost, and a stall long enough to drop a row, with ``DROPPED`` and the next header
+       counting it. Every row has an error in its last cycle, each in a different partition from
+       its neighbours, so the error of a dropped row must be counted in ``ERRCNT`` and flag no header.
      - 9
    * - col_error
-     - A withheld and an unexpected ``col_valid`` in one partition. Checks ``ERRCNT``, the header flag of
-       that row and a clear flag in the next.
+     - A withheld and an unexpected ``col_valid`` in one partition at N = 2, then one error per partition and
+       row at N = 3 in every part of a row: the first and a middle sweep, the last word and last cycle of the
+       last sweep, S+258 and S+259 (S+514 and S+515 with two gain lanes), both spare periods, each of the
+       row's last four cycles, and cycle P of the next row's period 0. The last row ends with an error in its
+       last cycle and the sequencer stopped, and a ``col_valid`` in the cycle after it must be ignored. Checks
+       ``ERRCNT`` after each row, the flag in the header of the error's own row and a clear flag in the next,
+       and the late rows' header in cycle E+14 and data beat i in E+21+i. Also run in the two-lane build.
      - 2
    * - coef_refuse
      - Coefficient writes and reads while rows convert and during a core reset. Checks the refused bit,
@@ -153,7 +161,8 @@ Two-lane build
 The testbench cannot override parameters, so the two-lane build has a project test of its own in
 ``tests/two_lane/``. It compiles the same RTL and testbench with ``+define+CDEC_GAIN_LANES=2`` and runs
 ``+test=two_lane``, the short case at N = 2 with the sink always ready, checking that no row is dropped and
-that all beats match. That run fails on a four-lane build. It covers review row 9.
+that all beats match. That run fails on a four-lane build. It covers review row 9. The same script then runs
+``col_error``, which takes its cycles from the build's number of gain lanes.
 
 Figures
 ~~~~~~~
@@ -383,11 +392,6 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.
      - passes: 0.46% on VDD and 0.41% on VSS over both levels
-   * - clock slew
-     - ``check-clock-slew``
-     - Slew at every clock-tree pin at each corner and mode, where the constraints limit it. The constraints
-       set no such limit, and the check says so.
-     - passes
    * - flat timing
      - ``check-flat-timing``
      - Both levels' final netlists linked flat in OpenSTA with the top's parasitics and the partition's read

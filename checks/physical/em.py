@@ -252,7 +252,8 @@ def judge_net(name):
             item(False, f"{label} {name} {layer}", f"no DC limit in the LEF")
             continue
         item(over[layer] == 0, f"{label} {name} {layer}",
-             f"worst {value:.4g} {unit} ({value / limit:.0%} of {limit:.3g}) at ({point[0] / microns:.2f}, {point[1] / microns:.2f}), "
+             f"worst {value:.4g} {unit} ({value / lef_limits[layer]:.0%} of the LEF's DC limit {lef_limits[layer]:.3g}) "
+             f"at ({point[0] / microns:.2f}, {point[1] / microns:.2f}), "
              f"{over[layer]} of {counted[layer]} over")
 
 

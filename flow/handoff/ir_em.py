@@ -102,7 +102,8 @@ for line in em.splitlines():
         continue
     verdict, rest = match.group(1), match.group(3)
     rule = re.fullmatch(r"lef (\S+): DCCURRENTDENSITY (\S+) in the LEF, (\S+) in the specification, limit (\S+) at (\d+)%", rest)
-    result = re.fullmatch(r"(\S+) (\S+): worst (\S+) (\S+) \((\d+)% of (\S+)\) at \(([^)]*)\), (\d+) of (\d+) over", rest)
+    result = re.fullmatch(r"(\S+) (\S+): worst (\S+) (\S+) \((\d+)% of the LEF's DC limit (\S+)\) at \(([^)]*)\), "
+                          r"(\d+) of (\d+) over", rest)
     segment = re.fullmatch(r"(\S+) segments: (.*)", rest)
     if match.group(2) == ":":
         summary = (verdict, rest.strip())
@@ -232,7 +233,7 @@ for net in args.nets:
             rows.append([net, layer, f"{worst} {unit}", f"{percent} %", f"{limit} {unit}", f"({point})", f"{over} of {counted}", verdict])
         else:
             rows.append([net, layer, "no current", "", "", "", "", "not on this level's grid"])
-table(["rail", "layer", "worst", "of limit", "limit", "at", "over", "verdict"], rows)
+table(["rail", "layer", "worst", "of the LEF's DC limit", "LEF DC limit", "at", f"over {share}%", "verdict"], rows)
 for net, (verdict, detail) in segments.items():
     lines.append(f"{verdict} {net} segments: {detail}")
 for verdict, detail in others:
