@@ -159,6 +159,46 @@ def error_flags(row, withheld):
     return flags
 
 
+# Column interface errors and header timing
+
+HEADER_AFTER_ROW = 14
+FIRST_BEAT_AFTER_ROW = 21
+
+
+def error_row(cycle, n_per_row):
+    """Row that an error at the south pins flags, with cycle 0 the first cycle of row 0's period 0."""
+    start = 0
+    for row, n in enumerate(n_per_row):
+        end = start + row_cycles(n)
+        if start <= cycle < end:
+            return row
+        start = end
+    raise ValueError(f"cycle {cycle} is after the last row")
+
+
+def late_flags(row, errors, n_per_row):
+    """Header flags of a row from (cycle, partition) errors, each in its own row."""
+    flags = 0
+    for cycle, partition in errors:
+        if not 0 <= partition < PARTITIONS:
+            raise ValueError(f"partition {partition} does not exist")
+        if error_row(cycle, n_per_row) == row:
+            flags |= 1 << partition
+    return flags
+
+
+def stall_allowance(n, gain_lanes=4):
+    """Cycles that the sink may stall in a row before the next row is dropped.
+
+    The header leaves 14 cycles after the row's last cycle E and the last beat at E+1044 with a ready sink.
+    The next row is decided in its cycle S+4 (S+5 with two gain lanes), E+(2N+1)*256+7 (+8).
+    """
+    check_n(n)
+    decision = (2 * n + 1) * PERIOD_CYCLES + (7 if gain_lanes == 4 else 8)
+    last_beat = FIRST_BEAT_AFTER_ROW + BEATS_PER_ROW - 1
+    return decision - last_beat - 1
+
+
 def stream(seed, n_per_row, coefficients, dropped=(), withheld=()):
     """Beats (tdata, tuser, tlast) of consecutive rows from a core reset.
 

@@ -182,6 +182,23 @@ class OutputTest(unittest.TestCase):
         expected = model.row_beats(model.row_results(0x5, 3, 4, coefficients))
         self.assertEqual([beat[0] for beat in beats[1026:2050]], expected)
 
+    def test_late_errors_flag_their_own_row(self):
+        rows = [3, 3, 2]
+        end0 = model.row_cycles(3) - 1
+        errors = [(end0, 1), (end0 + 1, 2), (end0 - 600, 0)]
+        self.assertEqual(model.error_row(end0, rows), 0)
+        self.assertEqual(model.error_row(end0 + 1, rows), 1)
+        self.assertEqual(model.late_flags(0, errors, rows), 0b0011)
+        self.assertEqual(model.late_flags(1, errors, rows), 0b0100)
+        self.assertEqual(model.late_flags(2, errors, rows), 0)
+        with self.assertRaises(ValueError):
+            model.error_row(sum(model.row_cycles(n) for n in rows), rows)
+
+    def test_stall_allowance(self):
+        self.assertEqual(model.stall_allowance(128), 64754)
+        self.assertEqual(model.stall_allowance(2), 242)
+        self.assertEqual(model.stall_allowance(2, gain_lanes=2), 243)
+
     def test_stream_row_number_wraps_and_drops_saturate(self):
         coefficients = [(0x4000, 0)] * 4096
         beats = model.stream(0x5, [2] * 70001, coefficients, dropped=set(range(70000)))
