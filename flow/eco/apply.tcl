@@ -15,6 +15,8 @@ namespace eval eco {
   variable removed {}
   variable stems {}
   variable ties {}
+  variable extra_loads {}
+  variable max_fanout 8
 }
 
 proc eco::block {} {
@@ -185,22 +187,63 @@ proc eco::redrive {name pin ref} {
   puts "eco: [$inst getName] $pin from the new cone"
 }
 
-# A new register takes the clock, reset and scan enable nets of a register that shares them
-# in the new netlist, and its scan flop type
-proc eco::add_register {name master peer_name} {
+# A new register takes its clock, reset and scan enable from registers that share them in the new
+# netlist. Of those nets, it takes the one nearest the first such register that still has room
+# under the library's fanout limit, so a clock leaf or a reset branch is not overloaded.
+proc eco::fanout {net} {
+  variable extra_loads
+  set count [llength [eco::loads $net]]
+  if {[dict exists $extra_loads [$net getName]]} {
+    incr count [dict get $extra_loads [$net getName]]
+  }
+  return $count
+}
+
+proc eco::shared_net {peers pin} {
+  variable extra_loads
+  lassign [[lindex $peers 0] getLocation] x0 y0
+  set best NULL
+  set best_distance 0
+  foreach peer $peers {
+    set net [[$peer findITerm $pin] getNet]
+    if {$net eq "NULL" || [eco::fanout $net] >= $::eco::max_fanout} {
+      continue
+    }
+    lassign [$peer getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error ECO 13 "no $pin net with room among the registers beside [[lindex $peers 0] getName]"
+  }
+  dict incr extra_loads [$best getName]
+  return $best
+}
+
+proc eco::add_register {name master peer_names} {
   variable twins
   variable new_registers
-  set peer [eco::find_inst $peer_name]
-  if {$peer eq "NULL"} {
-    utl::error ECO 9 "no register $peer_name in the database"
+  set peers {}
+  foreach peer_name $peer_names {
+    set peer [eco::find_inst $peer_name]
+    if {$peer ne "NULL"} {
+      lappend peers $peer
+    }
+  }
+  if {[llength $peers] == 0} {
+    utl::error ECO 9 "no register of [lindex $peer_names 0] and its kind in the database"
   }
   set inst [eco::new_inst [dict get $twins $master] $name]
   foreach pin {CLK RESET_B SCE} {
-    [$inst findITerm $pin] connect [[$peer findITerm $pin] getNet]
+    [$inst findITerm $pin] connect [eco::shared_net $peers $pin]
   }
   [$inst findITerm Q] connect [eco::new_net [lindex [split $name \$] 0]]
+  set peer [lindex $peers 0]
   lappend new_registers [list $inst $peer]
-  puts "eco: new register $name beside [$peer getName]"
+  puts "eco: new register $name beside [$peer getName], clock [[[$inst findITerm CLK] getNet] getName]"
 }
 
 # An output port's buffer takes its input from the new cone

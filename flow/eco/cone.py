@@ -231,7 +231,8 @@ def main():
                 peers.sort(key=lambda peer: (not peer.startswith(module), peer))
                 if not peers:
                     raise SystemExit(f"cone: no register shares the clock and reset of {name}")
-                creations.append(f"eco::add_register {{{name}}} {master} {{{peers[0]}}}")
+                listed = " ".join(f"{{{peer}}}" for peer in peers[:300])
+                creations.append(f"eco::add_register {{{name}}} {master} {{{listed}}}")
                 body.append(f"eco::redrive {{{name}}} D {{{data}}}")
         elif kind == "port":
             body.append(f"eco::redrive_port {{{words[1]}}} {{{reference(words[1])}}}")

@@ -75,12 +75,11 @@ foreach net [$block getNets] {
   }
 }
 
-# The clock pins' nets are routed afresh, as in the release's own ECO. Left in place, the
-# incremental detailed route reworks a trunk around the new cells and breaks it.
+# The clock pins' nets and the trunks are routed afresh, as in the release's own ECOs. Left in
+# place, the incremental detailed route reworks them around the new cells and breaks them.
 if {$spoiled} {
-  foreach port {clk ring_clk} {
-    set net [[$block findBTerm $port] getNet]
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {([$net getNonDefaultRule] ne "NULL" || [$net getName] in {clk ring_clk}) && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr spoiled
     }
