@@ -6,7 +6,8 @@ budgets. Rows 1 to 10 are the faults found then. Rows 11 to 13 come from a secon
 plan, and each of them also held for the plan as it stood. Rows 14 to 21 come from a review of the taller
 north band in the same way, by working cases through the changed floorplan and its power grid on the placed
 databases. Rows 15 to 18 held for the first floorplan as well. Rows 22 to 27 come from the first complete sign-off
-of both levels and from probes of the RTL against the interface specification. The specification includes every fix. A row stays
+of both levels and from probes of the RTL against the interface specification. Rows 28 and 29 come from
+working cases through the release 1.1 change and the scan procedure. The specification includes every fix. A row stays
 planned until its test or run has passed on the current design. The status is that of the commit
 named in the README.
 
@@ -233,7 +234,25 @@ named in the README.
        is counted in ``ERRCNT`` but marks no header, and one in the last four cycles of the row marks the
        next row. The architecture asks that the row be flagged.
      - medium
-     - Not changed at RTL freeze. The interface specification gives the behaviour, and the integration notes
-       list it as open.
-     - none: the bench injects no error in those cycles
-     - open
+     - Release 1.1, a functional ECO on the release 1.0 layouts. The partition keeps each row's mark in step
+       with the error pipeline and holds the finished row's mark on ``res_error``; the top sends the header
+       once the row has ended.
+     - col_error (every part of a row, four and two gain lanes), equiv and frozen at both levels
+     - passed: col_error fails on release 1.0's RTL and passes on release 1.1's
+   * - 28
+     - With the header sent after the row's end (row 27), the drain of a row starts about 490 cycles later
+       than in release 1.0. At N = 2 the sink may stall only 242 cycles a row before the next row is dropped,
+       and short_rows, with the sink ready in 80% of the cycles, dropped rows.
+     - low
+     - The drop rule stands. The specification gives the allowance, (2N+1)*256 - 1,038 cycles, which is
+       64,754 at N = 128.
+     - backpressure (a 242-cycle hold keeps the next row, 254 drops it), short_rows and reset_core at 10%
+     - passed
+   * - 29
+     - A scan capture cycle was timed by no mode. ``test_mode`` takes the resets past their synchronizers and
+       opens every clock gate, so capture uses paths that func does not time.
+     - medium
+     - A capture mode at both levels, with one clock pulsed per capture cycle at 20 MHz and the paths between
+       the clocks bounded by one tester period, with the reason in the constraints and the integration notes.
+     - sign-off's timing, crossings and constrained checks in capture
+     - passed on the release 1.0 layouts; see the README for release 1.1

@@ -39,7 +39,7 @@ PART_PARASITICS ?= $(PART_SIGNOFF)/parasitics
 TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
 FLAT_CLOCKS ?=
 endif
-PART_VIEWS ?= $(PART_RESULTS)
+CHECK_PART_VIEWS ?= $(PART_RESULTS)
 
 .PHONY: check-physical check-tm2 check-trunk check-em check-ir-sum check-channels check-clock-balance check-flat-timing \
 	check-physical-faults check-tm2-fault check-trunk-fault check-em-fault check-ir-sum-fault check-channels-fault \
@@ -70,7 +70,7 @@ $(PHYS_OUT)/views/cdec_top.gds: phys-force
 	  || { tail -5 $(@D)/cdec_top_def.log; exit 1; }
 	$(PYTHON_EXE) $(PHYS)/stream.py $(@D)/cdec_top.def $@ --map $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(PHYS_PLATFORM)/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-	  $(PART_VIEWS)/cdec_part.lef
+	  $(CHECK_PART_VIEWS)/cdec_part.lef
 
 $(PHYS_OUT)/views/cdec_part.v: phys-force
 	@test -f $(PART_ODB) || { echo "FAIL netlist: no database at $(PART_ODB)"; exit 1; }
@@ -101,7 +101,7 @@ check-tm2-fault:
 BALANCE_SPEF ?= $(TOP_RESULTS)/6_final.spef
 BALANCE_LIBS = $(PHYS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(PART_VIEWS)/cdec_part_slow.lib
+	$(CHECK_PART_VIEWS)/cdec_part_slow.lib
 balance = env EXTRA_TCL=$(1) ODB=$(TOP_ODB) SPEF=$(BALANCE_SPEF) SDC=$(TOP_CHECK_SDC) LIBS="$(BALANCE_LIBS)" BOUND=0.1 \
 	openroad -no_init -no_splash -exit $(PHYS)/clock_balance.tcl
 

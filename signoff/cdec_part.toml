@@ -3,9 +3,17 @@ design = "designs/cdec_part.json"
 patience = 4
 
 [files]
-synth = "build/flow/cdec_part/synth/cdec_part.v"
-odb = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"
-gds = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.gds"
+synth = "build/eco/cdec_part/synth/cdec_part.v"
+odb = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"
+gds = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.gds"
+
+# Release 1.1 is a functional ECO on release 1.0's final database (make rebuilds it from rtl/)
+[frozen]
+start = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["_26492_", "_26672_", "_26673_", "u_result_reg.res_error$_DFFE_PN0P_", "u_col_if.res_error$_DFFE_PN0P_",
+          "u_col_if.row_first_checked$_DFF_PN0_", "u_col_if.row_first_q$_DFF_PN0_"]
+reason = "the late-error fix (design review row 27) adds three flip-flops and their cones, removes the result register's res_error flip-flop and the gates that only it or the old row_error clear read, and the hold repair adds a delay cell"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -133,17 +141,17 @@ reason = "lockup latch where a chain passes from the ring_clk flops to the clk f
 # The scan check takes the partition alone (a top database of ""), since the top builds beside this run.
 [[fault]]
 name = "scan_enable_lost"
-build = "FAULT=enable ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
-command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"'"
+build = "FAULT=enable ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb SCAN_TOP_ODB='\"\"'"
 says = "chain  2: FAIL, pattern never arrives intact"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"]
 
 [[fault]]
 name = "scan_flop_bypassed"
-build = "FAULT=skip ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
-command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"'"
+build = "FAULT=skip ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb SCAN_TOP_ODB='\"\"'"
 says = "cdec_part chains do not trace"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"]
 
 [[fault]]
 name = "xprop_unreset_tuser"
@@ -153,28 +161,27 @@ says = "m_axis_tuser is 000000000000000X"
 
 [[fault]]
 name = "latency_late_result"
-build = "python3 tests/faults/late_result.py build/flow/cdec_part/synth/cdec_part.v"
+build = "python3 tests/faults/late_result.py build/eco/cdec_part/synth/cdec_part.v"
 command = "make check-latency"
 says = "latency 11 cycles, expected 10"
-needs = ["build/flow/cdec_part/synth/cdec_part.v"]
+needs = ["build/eco/cdec_part/synth/cdec_part.v"]
 
-# The BIST and random-start benches read the top's netlist too, which top-synth writes when it is
-# missing or older than the RTL.
+# The BIST and random-start benches read the top's netlist too, release 1.1's from make eco-synth
 [[fault]]
 name = "bist_open_dout"
-build = "python3 tests/faults/open_dout.py build/flow/cdec_part/synth/cdec_part.v"
-command = "make top-synth check-bist-netlist"
+build = "python3 tests/faults/open_dout.py build/eco/cdec_part/synth/cdec_part.v"
+command = "make check-bist-netlist"
 says = "macros failing 88880"
-needs = ["build/flow/cdec_part/synth/cdec_part.v", "build/flow/cdec_top/synth/cdec_top.v"]
+needs = ["build/eco/cdec_part/synth/cdec_part.v", "build/eco/cdec_top/synth/cdec_top.v"]
 
-# Both netlists are synthesized again from the patched RTL
+# Both netlists are synthesized again from the patched copy of the RTL
 [[fault]]
 name = "random_start_gate_shut"
 patch = "tests/faults/clock_gate_shut_in_reset.patch"
-build = "make part-synth top-synth"
-command = "make top-synth check-random-start RANDOM_START_JOBS=4"
+build = "make eco-synth"
+command = "make check-random-start RANDOM_START_JOBS=4"
 says = "runs fail: rtl:"
-needs = ["build/flow/cdec_part/synth/cdec_part.v", "build/flow/cdec_top/synth/cdec_top.v"]
+needs = ["build/eco/cdec_part/synth/cdec_part.v", "build/eco/cdec_top/synth/cdec_top.v"]
 
 # Test cases that model/gen_cases.py writes, generated again by make signoff
 [[rebuilt]]

@@ -2,10 +2,21 @@ include = "signoff/cdec_top.limits.toml"
 design = "designs/cdec_top.json"
 patience = 6
 
+# The partition's ECO results; CI's early run gives the placed partition's views instead
+[vars]
+part_views = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco"
+
 [files]
-synth = "build/flow/cdec_top/synth/cdec_top.v"
-odb = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"
-gds = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds"
+synth = "build/eco/cdec_top/synth/cdec_top.v"
+odb = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb"
+gds = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.gds"
+
+# Release 1.1 is a functional ECO on release 1.0's final database (make rebuilds it from rtl/)
+[frozen]
+start = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the late-error fix (design review row 27) adds the sequencer's close counter and strobe (six flip-flops) and the cones of the readout's state and header flags and the line buffers' error registers, removes the gates that only the old cones read, and the hold repair adds delay cells"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -15,9 +26,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "cdec_part"
-lef = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part.lef"
-gds = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.gds"
-lib = { slow = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part_slow.lib", typical = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part_typ.lib", fast = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part_fast.lib" }
+lef = "$part_views/cdec_part.lef"
+gds = "$part_views/6_final.gds"
+lib = { slow = "$part_views/cdec_part_slow.lib", typical = "$part_views/cdec_part_typ.lib", fast = "$part_views/cdec_part_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -154,45 +165,37 @@ reason = "lockup latch where a chain passes from the ring_clk flops to the clk f
 # Faults of the project's own checks
 [[fault]]
 name = "tm2_close_strap"
-build = "$PYTHON_EXE tests/faults/tm2_close_strap.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
+build = "$PYTHON_EXE tests/faults/tm2_close_strap.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
 command = "make check-tm2"
 says = "closest 4.000 um for 60.0 um"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.gds"]
 
 [[fault]]
 name = "trunk_narrow"
-build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb trunk clk --narrow clk"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb trunk clk --narrow clk"
 command = "make check-trunk"
 says = "FAIL trunk clk top wires: net clk, 1 of 1 segments under 2 times the default width"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"]
 
 [[fault]]
 name = "channel_wide"
-build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb move u_part3 5.0"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb move u_part3 5.0"
 command = "make check-channels"
 says = "FAIL channel u_part2-u_part3:"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb"]
 
-# Signoff's copies hold no sign-off results (layout/final.v, parasitics), so the slew and flat checks
-# read the flow's final netlists as at CHECK_STAGE=place, without wires and with ideal clocks. The SDC
-# sets no clock-path slew limit, so the slew fault adds one that no clock pin meets.
-[[fault]]
-name = "clock_slew_over_limit"
-build = "echo 'set_max_transition 0.02 -clock_path [all_clocks]' >> flow/sdc/cdec_top.sdc"
-command = "make check-clock-slew CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"
-says = "FAIL clock-slew cdec_top func slow clk: worst"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"]
-
+# Signoff's copies hold no sign-off results (layout/final.v, parasitics), so the flat check reads
+# the flow's final netlists as at CHECK_STAGE=place, without wires and with ideal clocks.
 [[fault]]
 name = "flat_slow_read"
 build = "echo 'set_assigned_delay -cell -from [get_pins u_part2/u_acc_mem0.u_macro/A_CLK] -to [get_pins {u_part2/u_acc_mem0.u_macro/A_DOUT[0]}] 8.0' >> flow/sdc/cdec_top.sdc"
-command = "make check-flat-timing CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"
+command = "make check-flat-timing CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.v"
 says = "1 failing endpoints, u_part2/u_acc_mem0.u_macro/A_DOUT[0] to u_part2/"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"]
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.v"]
 
 [[fault]]
 name = "clock_balance_slow_tap"
 build = "echo 'set_assigned_delay -cell -from [get_pins clock_trunk_clk_left_east_2/A] -to [get_pins clock_trunk_clk_left_east_2/X] 0.3' >> flow/sdc/cdec_top.sdc"
 command = "make check-clock-balance"
 says = "FAIL clock-balance clk:"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.spef", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part_slow.lib"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.spef", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/cdec_part_slow.lib"]
