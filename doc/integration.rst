@@ -218,8 +218,10 @@ frames must be kept apart by at least one idle byte (``ring_in_frame`` at 0), be
 together and the second one's bytes are taken as part of the first.
 
 The readout sink may stall, but if a row's data are still in the buffers when the next row's results arrive,
-the new row is dropped whole and the next header counts it. At N = 128 the sink can stall about 65,000 cycles
-in each row without a drop.
+the new row is dropped whole and the next header counts it. The header of a row leaves once the row has
+ended, so that it flags every column interface error of the row. At N = 128 the sink can stall 64,754 cycles
+in each row without a drop, but at N = 2 only 242 (interface specification, section Line buffers and rows
+dropped). Release 1.0 sent the header in the row's first spare period, and a late error was only counted.
 
 Modes
 -----

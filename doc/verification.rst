@@ -13,7 +13,9 @@ describes it, with none of the design's timing. It builds the row schedule for N
 weighted sum, applies gain, offset, rounding and saturation, and packs the result into data beats and the
 header. Given a list of N per row, the coefficients and the rows in which a partition withholds a
 ``col_valid``, it returns the beats of consecutive rows from a core reset. The case files leave the
-dropped-rows field at 0, since only the testbench knows which rows its sink caused to be dropped.
+dropped-rows field at 0, since only the testbench knows which rows its sink caused to be dropped. It also
+gives the row that an error at a given cycle of the south pins flags, and the sink's stall allowance per
+row, which the model tests hold to the interface specification's figures.
 
 ``model/gen_cases.py`` writes the case files from the model.
 

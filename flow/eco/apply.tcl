@@ -405,6 +405,53 @@ proc eco::sweep {} {
   }
 }
 
+# A net that the new cones load past the library's fanout limit gets a buffer for the new cells'
+# pins, so the start cells keep their drivers
+proc eco::limit_fanout {} {
+  variable added
+  variable buffers 0
+  set new_cells {}
+  foreach inst $added {
+    dict set new_cells [$inst getName] 1
+  }
+  set nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set loads [eco::loads $net]
+    if {[llength $loads] <= $::eco::max_fanout} {
+      continue
+    }
+    set moved {}
+    foreach iterm $loads {
+      if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+        lappend moved $iterm
+      }
+    }
+    set excess [expr {[llength $loads] - $::eco::max_fanout + 1}]
+    if {[llength $moved] < $excess} {
+      utl::error ECO 14 "net $name has [llength $loads] loads, only [llength $moved] of them new"
+    }
+    set moved [lrange $moved 0 [expr {$excess - 1}]]
+    set buffer [eco::new_inst sg13g2_buf_4 eco_fanout_$buffers]
+    set out [eco::new_net eco_fanout_net_$buffers]
+    incr buffers
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    puts "eco: net $name had [llength $loads] loads, [llength $moved] of the new ones now behind [$buffer getName]"
+  }
+}
+
 # New cells start at the mean place of the cells that they connect to, and legalization
 # moves them into rows.
 proc eco::place_new {} {

@@ -37,6 +37,7 @@ global_route -start_incremental
 source $::env(PATCH)
 eco::sweep
 eco::stitch
+eco::limit_fanout
 eco::place_new
 puts "eco: [llength $eco::added] cells added, [llength $eco::removed] removed"
 set handle [open $::env(REPORTS)/eco_cells.txt w]
