@@ -237,13 +237,50 @@ proc eco::add_register {name master peer_names} {
     utl::error ECO 9 "no register of [lindex $peer_names 0] and its kind in the database"
   }
   set inst [eco::new_inst [dict get $twins $master] $name]
-  foreach pin {CLK RESET_B SCE} {
+  foreach pin {RESET_B SCE} {
     [$inst findITerm $pin] connect [eco::shared_net $peers $pin]
   }
   [$inst findITerm Q] connect [eco::new_net [lindex [split $name \$] 0]]
   set peer [lindex $peers 0]
-  lappend new_registers [list $inst $peer]
-  puts "eco: new register $name beside [$peer getName], clock [[[$inst findITerm CLK] getNet] getName]"
+  lappend new_registers [list $inst $peer $peers]
+  puts "eco: new register $name beside [$peer getName]"
+}
+
+# Once the new registers have their places, each takes the clock leaf of its peers whose buffer is
+# nearest and has room. A leaf chosen before placement left the top's new registers up to 389 ps of
+# clock slew against sign-off's 150 ps.
+proc eco::connect_clocks {} {
+  variable new_registers
+  foreach entry $new_registers {
+    lassign $entry inst peer peers
+    lassign [$inst getLocation] x0 y0
+    set best NULL
+    set best_distance 0
+    set seen {}
+    foreach candidate $peers {
+      set net [[$candidate findITerm CLK] getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [eco::driver $net]
+      if {$driver eq "NULL" || [eco::fanout $net] >= $::eco::max_fanout} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::error ECO 15 "no clock leaf with room for [$inst getName]"
+    }
+    dict incr ::eco::extra_loads [$best getName]
+    [$inst findITerm CLK] connect $best
+    puts "eco: [$inst getName] on clock [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  }
 }
 
 # An output port's buffer takes its input from the new cone

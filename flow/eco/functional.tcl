@@ -39,6 +39,7 @@ eco::sweep
 eco::stitch
 eco::limit_fanout
 eco::place_new
+eco::connect_clocks
 puts "eco: [llength $eco::added] cells added, [llength $eco::removed] removed"
 set handle [open $::env(REPORTS)/eco_cells.txt w]
 foreach inst $eco::added {
