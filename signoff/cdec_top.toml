@@ -17,8 +17,9 @@ start = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["_6001_", "_6002_", "_6003_", "_6004_", "_6753_", "_6754_", "_6755_", "_6756_", "_6757_", "_6758_",
           "_6759_", "_6760_", "_7879_", "_7880_", "_7982_", "_8094_", "_8095_", "_8117_", "_8118_", "_8252_",
-          "_8253_", "u_sequencer.close_count*", "u_sequencer.row_closed$_DFF_PN0_"]
-reason = "the late-error fix (design review row 27) adds the sequencer's close counter and strobe (six flip-flops) and the cones of the readout's state and header flags and the line buffers' error registers, removes the 21 gates that only the old cones read, two buffers keep the new cones' loads within the fanout limit, and the hold repair adds delay cells"
+          "_8253_", "u_sequencer.close_count*", "u_sequencer.row_closed$_DFF_PN0_",
+          "eco_clock_*"]
+reason = "the late-error fix (design review row 27) adds the sequencer's close counter and strobe (six flip-flops) and the cones of the readout's state and header flags and the line buffers' error registers, removes the 21 gates that only the old cones read, two buffers keep the new cones' loads within the fanout limit, two clones of leaf clock buffers clock the new registers, and the hold repair adds delay cells"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

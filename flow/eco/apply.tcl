@@ -246,40 +246,89 @@ proc eco::add_register {name master peer_names} {
   puts "eco: new register $name beside [$peer getName]"
 }
 
-# Once the new registers have their places, each takes the clock leaf of its peers whose buffer is
-# nearest and has room. A leaf chosen before placement left the top's new registers up to 389 ps of
-# clock slew against sign-off's 150 ps.
+# Once the new registers have their places, each takes a clock leaf of its peers whose buffer lies
+# within LEAF_REACH of it and has room under the fanout limit. CTS fills most leaves to the limit, so
+# where none has room the nearest leaf buffer is cloned, with its input on the same parent net, and the
+# clone drives the new registers near it. A leaf 1 mm away, chosen by room alone, gave the top's new
+# registers up to 389 ps of clock slew against sign-off's 150 ps; the partition's farthest new register,
+# 149 um from its leaf buffer, left the worst clock slew at 58 ps.
+set ::eco::leaf_reach 200000
+set ::eco::clones {}
+
+proc eco::clock_leaves {inst peers} {
+  lassign [$inst getLocation] x0 y0
+  set leaves {}
+  set seen {}
+  foreach candidate $peers {
+    set net [[$candidate findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [eco::driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list [expr {abs($x - $x0) + abs($y - $y0)}] $net $driver]
+  }
+  foreach clone $::eco::clones {
+    set net [[$clone findITerm X] getNet]
+    lassign [$clone getLocation] x y
+    lappend leaves [list [expr {abs($x - $x0) + abs($y - $y0)}] $net [$clone findITerm X]]
+  }
+  return [lsort -integer -index 0 $leaves]
+}
+
 proc eco::connect_clocks {} {
   variable new_registers
   foreach entry $new_registers {
     lassign $entry inst peer peers
+    set leaves [eco::clock_leaves $inst $peers]
+    set chosen NULL
+    foreach leaf $leaves {
+      lassign $leaf distance net driver
+      if {$distance > $::eco::leaf_reach} {
+        break
+      }
+      if {[eco::fanout $net] < $::eco::max_fanout} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq "NULL"} {
+      foreach leaf $leaves {
+        lassign $leaf distance net driver
+        set buffer [$driver getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL" || [eco::fanout $input] >= $::eco::max_fanout} {
+          continue
+        }
+        set clone [eco::new_inst [[$buffer getMaster] getName] eco_clock_[llength $::eco::clones]]
+        set chosen [eco::new_net eco_clock_net_[llength $::eco::clones]]
+        $chosen setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $chosen
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+        dict incr ::eco::extra_loads [$input getName]
+        lappend ::eco::clones $clone
+        puts "eco: [$clone getName] clones [$buffer getName] ([[$buffer getMaster] getName]) on [$input getName]"
+        break
+      }
+    }
+    if {$chosen eq "NULL"} {
+      utl::error ECO 15 "no clock leaf or parent with room for [$inst getName]"
+    }
+    dict incr ::eco::extra_loads [$chosen getName]
+    [$inst findITerm CLK] connect $chosen
+    set driver [eco::driver $chosen]
+    lassign [[$driver getInst] getLocation] x y
     lassign [$inst getLocation] x0 y0
-    set best NULL
-    set best_distance 0
-    set seen {}
-    foreach candidate $peers {
-      set net [[$candidate findITerm CLK] getNet]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      set driver [eco::driver $net]
-      if {$driver eq "NULL" || [eco::fanout $net] >= $::eco::max_fanout} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq "NULL"} {
-      utl::error ECO 15 "no clock leaf with room for [$inst getName]"
-    }
-    dict incr ::eco::extra_loads [$best getName]
-    [$inst findITerm CLK] connect $best
-    puts "eco: [$inst getName] on clock [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+    puts "eco: [$inst getName] on clock [$chosen getName], [format %.1f [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}]] um from its buffer"
   }
 }
 
