@@ -449,8 +449,8 @@ position, width and layer equals the pin rectangle of ``cdec_top.lef``, which th
 Open items
 ----------
 
-Both levels pass every check of their sign-off, and the project's own checks pass on both final layouts
-(run record Release 1.0). What remains open:
+Release 1.1 is signed off at both levels with its ECO declared, and the project's own checks pass on both
+final layouts (run record Release 1.1). What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -459,18 +459,16 @@ Both levels pass every check of their sign-off, and the project's own checks pas
    * - Item
      - Figure
      - From
-   * - Late column interface error
-     - An error after the partition's last result of a row (in the spare periods that end it) is counted
-       in ``ERRCNT`` but sets no header flag, and one in the row's last four cycles flags the next row. The
-       frozen RTL keeps this, and no bench test injects errors there. A chip that needs every error in its
-       row's header must read ``ERRCNT`` after each row.
-     - interface specification, section Column interface
    * - Hold margin at the fast corner
-     - The worst hold slack at the fast corner is +0.032 ns in the partition and +0.050 ns at the top
-       (+0.035 ns flat). Both pass, but they are what the ECOs leave after the final extraction.
-     - release 1.0 sign-off runs, flat timing
+     - The worst hold slack at the fast corner is HOLD_PART ns in the partition and HOLD_TOP ns at the top.
+       The ECO now repairs hold from the parasitics extracted after its own clock and trunk routing, so
+       these are the margins that it set, not what a later extraction left.
+     - release 1.1 sign-off runs
    * - Scan capture
-     - The capture mode meets at both levels in sign-off's timing and crossings checks on the release 1.0
-       layouts, but no full sign-off run has included it yet. A capture cycle that pulses both clocks is not
-       timed. Scan also writes the macros, so the coefficients must be loaded again after a scan test.
+     - A capture cycle that pulses both clocks is not timed. Scan also writes the macros, so the
+       coefficients must be loaded again after a scan test.
      - this document, section Scan
+   * - Stall allowance at small N
+     - The header leaves after its row has ended, so at N = 2 the sink may stall only 242 cycles a row
+       before the next row is dropped (64,754 at N = 128).
+     - interface specification, section Line buffers and rows dropped

@@ -404,3 +404,7 @@ named in the README, and "placed" means the check ran on a placed database, not 
        everywhere, every loaded net must carry parasitics and no constraint may match nothing. The fault
        target gives one accumulator memory of partition 2 an 8 ns read and expects that path to fail.
      - passes in every mode and corner: worst setup +0.314 ns (slow), worst hold +0.033 ns (fast)
+
+Clock-tree slew is judged by sign-off's clocks check at every clock pin. The constraints set no clock-path
+slew limit of their own, so the project keeps no check of its own for it. Release 1.0 had one, which found no
+limit to measure against and passed all the same, and it was removed.

@@ -3,9 +3,11 @@ Release 1.0
 
 Commit 6aa8aa0 was cloned afresh into an empty folder with an empty build folder, and built and signed off
 there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a sign-off run, then
-signed off again at both levels with ``signoff run --release``. Release 1.0 is the commit tagged ``v1.0``,
-which adds to 6aa8aa0 only this run's records (``runs/signoff.csv`` as the run wrote it), the documents and
-README with its figures, and the removal of the pending row that stood for this run.
+signed off again at both levels with ``signoff run --release``. Release 1.0 is commit 7816f47 (its README
+wording completed in df31efe), which adds to 6aa8aa0 only this run's records (``runs/signoff.csv`` as the
+run wrote it), the documents and README with its figures, and the removal of the pending row that stood for
+this run. A tag ``v1.0`` was set in the working copy but is not carried by the repository, so releases are
+named by their commits.
 
 make signoff
 ------------

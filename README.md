@@ -12,54 +12,25 @@ own 20 MHz clock.
 
 The routed top (`make top-final-picture`, from the final database of the release 1.0 run, commit 6aa8aa0):
 the four partitions in a row, the line buffers and the logic strip in the north band, the TopMetal2 straps
-down each partition's south spine.
+down each partition's south spine. Release 1.1's ECO adds 92 cells to these layouts and moves none.
 
 ## Status
 
-**Release 1.0 is the commit tagged `v1.0`.** Its sources, flow and sign-off configuration are those of
-commit 6aa8aa0, from which `make signoff` in a fresh clone with an empty build folder rebuilt both levels
-and gave `PASS signoff` in 1 hour 34 minutes, and `signoff run --release` gave `SIGNOFF PASS` at both levels
-(run record Release 1.0). The figures below come from that run. The commits after 6aa8aa0 add that run's
-records, these documents, and drop the pending row of the `make signoff` run itself.
+RELEASE_STATUS
 
-RTL freeze is declared at commit 5dff213. One RTL change came after it, named by the failing test that
-called for it: the clock gates are held open while their block's reset is asserted (commit ec984b5, for the
-top's gate-level simulation from random start 2; run record Top gate-level simulation from random start 2).
+## Releases
 
-- **`cdec_part` is signed off**: `SIGNOFF PASS cdec_part` (31 checks, the own checks' faults and the
-  regenerated test cases among them), 1,690 by 521.64 um at 51.4% utilization.
-- **`cdec_top` is signed off**: `SIGNOFF PASS cdec_top` (31 checks, 32 with the record in the release run),
-  gate-level simulation from every start, setup and hold in every mode and corner, DRC and LVS clean.
-- **The project's own checks pass on the final layouts of both levels**: scan shift, X check, latency, BIST
-  on the final netlists, random start, EM on every layer and via, IR sum, trunks, clock balance, TM2.bR,
-  channels, clock slew and flat timing. The hand-off views are built and checked against their sources.
-- **Open**: a column interface error late in a row (after the partition's last result) is counted in
-  `ERRCNT` but flags no header, or flags the next one; the frozen RTL keeps it, the interface specification
-  gives it, and no bench test injects it (`signoff/pending`). Scan capture has no timing mode of its own.
-  The worst hold slack is 32 ps in the partition and 50 ps at the top at the fast corner, what the ECOs
-  leave after the final extraction (run record Top rebuild and sign-off). The tree builder does not take
-  the partitions' insertion delay with the H-trees in place, so stages after the band buffers match the
-  band's registers to it instead.
+| Release | Commit | What it is |
+|---|---|---|
+| 1.0 | `6aa8aa0` (sources), records up to `df31efe` | both levels built from the RTL frozen at `5dff213` with one fix (`ec984b5`); `make signoff` from a fresh clone and `signoff run --release` gave `SIGNOFF PASS` at both levels (run record Release 1.0) |
+| 1.1 | RELEASE11_COMMIT | a functional ECO on release 1.0's final databases: every column interface error flags its own row's header (design review row 27), and scan capture has a timing mode (row 29) |
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock, setup | 140 MHz (7.1428 ns) at 1.08 V 125 C with 5% OCV | partition +0.752 ns; top +0.302 ns in func and mbist; flat +0.302 ns | release sign-off runs, `check-flat-timing` |
-| Hold, fast corner too | no negative slack | partition +0.032 ns; top +0.050 ns; flat +0.035 ns, every mode | same |
-| Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | both levels pass sign-off's sdc, clocks and slack checks | release sign-off runs |
-| Partition latency | 10 cycles (14 with two gain lanes) | 10, first result at S+7, on RTL and on the final partition netlist | `check-latency` |
-| Throughput | at most 66,560 cycles a row at N = 128 | 66,560 cycles between headers, 2,103 rows/s | workload run, `FIGURE row_cycles` |
-| Cells | about 15,000 a partition and 10,000 at the top | partition 15,008 synthesized, 17,530 placed; top 6,538 synthesized, 11,761 placed; 81,881 in all | release sign-off runs |
-| Utilization | 52% in partitions, die at most 881,572 um² | 51.4%, die 881,571.6 um² | `cdec_part` release sign-off run |
-| Channels between partitions | at most 30 um | 29.84 um each | `check-channels` |
-| Static IR drop | 2% per rail at 1.25 x peak, both levels | 0.46% (VDD) and 0.41% (VSS) summed over both levels | `check-ir-sum` |
-| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | worst top Metal1 61% of the limit, TopVia2 40%, partition Metal1 38% | `check-em` on the sign-off currents |
-| Peak power | estimate about 300 mW in all | 271.4 mW over the last-sweep window (245.8 mW in the macros, each partition at 52.7 mW) | `cdec_top` sign-off run |
-| Clock trunks | twice default width and spacing, near and far balanced | every trunk segment at twice the default width on Metal3 to Metal5 but 55 pin-access tapers on Metal2 (at most 2.02 um beyond the pin); clk at the four partitions' pins 1.126 to 1.156 ns, ring_clk 2.168 to 2.214 ns (slow) | `check-trunk`, `check-clock-balance` |
-| TM2.bR | 5 um between wide TopMetal2 lines | no violation (42 TopMetal2 polygons) | `check-tm2` |
-| Scan | 8 chains a level, balanced within 10% | partition 8 chains of 179 to 180 cells, top 8 of 289 to 290 and the 32 partition chains through its ports; shift simulation passes on both final databases | `ci-floorplan`, `check-scan` |
-| Memory BIST | passes on every macro in the final netlists | all 20 macros pass on the final netlists of both levels, and an injected fail is seen | `check-bist-netlist` |
-| Function | bench, 90% coverage, mutant bars | 16 runs pass at each level; lines 98.2%, branches 97.2% (top); mutants pass; gate-level runs pass from every start | release sign-off runs |
-| DRC, LVS | clean | both levels clean (KLayout deck, no waiver) | release sign-off runs |
+Release 1.0's layouts stay buildable: `rtl/` and the flow are as released, `make signoff` builds them first,
+and release 1.1 is the patch `eco/late_error.patch`, applied by `make eco-rtl` to a copy in `build/eco/rtl`,
+with the ECO scripts in `flow/eco/` run on release 1.0's final databases. Earlier notes named a tag `v1.0`,
+which the repository does not carry; the commits above name each release.
+
+TARGET_TABLE
 
 ## Layout of the repository
 
