@@ -244,6 +244,16 @@ compare, so an injected run fails with or without the mutant).
        already holds, and the write-through of the single-port macro returns that same word. The other
        cycles write word 0 with 0 after the last element, which left 0 there, or come before the first
        element, which writes every word, or after a run cut short, whose contents are left open.
+   * - part
+     - ``!rst_n`` inverted in the clock gate of coefficient memory 0 (``cdec_clock_gate.sv:15``), found in
+       the release 1.0 and 1.1 sign-off runs
+     - The gate is shut while the core reset is asserted and open in every cycle out of reset, whatever its
+       enable.
+     - Not caught. Out of reset the macro sees an edge in every cycle, but its ``MEN`` is low outside the
+       accesses, so it does nothing with them, and the registers behind the gate clear asynchronously in
+       reset. A gate shut in reset shows only where a clear acts on its edge alone, from a random start
+       in the gate-level runs, which ``check-random-start`` covers with its planted fault; the mutants run
+       on RTL from zeros.
    * - top
      - ``!cmd_write`` inverted in ``bist_ren`` of line buffer 0 (``cdec_linebuf_collar.sv:71``)
      - The collar asserts ``BIST_REN`` on the march's writes instead of its reads, so it compares the

@@ -104,10 +104,13 @@ utilization                            51.4%                     .
 placed cells (no fill)                 17,530                    11,761
 power over the peak window             52.7 mW                   271.4 mW
 static IR drop                         0.057%                    0.31%
-EM, worst of the limit                 Metal1 38%                Metal1 61%, TopVia2 40%
+EM, of the LEF's DC limit              Metal1 23%                Metal1 37%, TopVia2 24%
 clock pins of the partitions (slow)    .                         clk 1.126 to 1.156 ns,
                                                                  ring_clk 2.168 to 2.214 ns
 =====================================  ========================  ========================
+
+The EM row gives the worst current as a share of the technology LEF's DC limit; the check then reported it
+as a share of the 60% allowance (38%, 61% and 40%), and every figure is under that allowance.
 
 Over both levels: flat timing passes in every mode and corner (setup +0.302 ns, hold +0.035 ns), the IR
 sum is 0.46% (VDD) and 0.41% (VSS) at 1.25 times peak power, and the clock trunks have 55 pin-access tapers
