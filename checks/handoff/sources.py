@@ -42,11 +42,29 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# Paths may name entries of [vars] as $name, as signoff reads them
+def expand(configuration):
+    names = configuration.get("vars", {})
+
+    def walk(value):
+        if isinstance(value, str):
+            for name in sorted(names, key=len, reverse=True):
+                value = value.replace(f"${name}", str(names[name]))
+            return value
+        if isinstance(value, list):
+            return [walk(item) for item in value]
+        if isinstance(value, dict):
+            return {key: walk(item) for key, item in value.items()}
+        return value
+
+    return walk(configuration)
+
+
 def load(toml, report):
     for path in (toml, report):
         if not Path(path).is_file():
             give_up(f"no file {path}")
-    configuration = tomllib.loads(Path(toml).read_text())
+    configuration = expand(tomllib.loads(Path(toml).read_text()))
     record = json.loads(Path(report).read_text())
     if not record.get("inputs"):
         give_up(f"{report} lists no inputs")
