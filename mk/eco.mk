@@ -133,3 +133,8 @@ top-eco-views:
 	sed '/^ *set_driving_cell/d' $(TOP_SDC) > $(TOP_VIEWS)/views.sdc
 	$(foreach corner,slow fast typ,$(call eco_top_view,$(corner)))
 	ls -l $(TOP_VIEWS)/cdec_top.lef $(TOP_VIEWS)/cdec_top_*.lib
+
+# Picture of the top after the ECO
+.PHONY: top-eco-picture
+top-eco-picture:
+	$(call picture,cdec_top,$(ECO_TOP_RESULTS)/6_final.odb,$(BUILD)/cdec_top/final_eco.png,$(SRAM)/lef/$(TOP_MACROS).lef $(ECO_PART_RESULTS)/cdec_part.lef)
