@@ -460,7 +460,7 @@ final layouts (run record Release 1.1). What remains open:
      - Figure
      - From
    * - Hold margin at the fast corner
-     - The worst hold slack at the fast corner is HOLD_PART ns in the partition and HOLD_TOP ns at the top.
+     - The worst hold slack at the fast corner is +0.045 ns in the partition and +0.115 ns at the top.
        The ECO now repairs hold from the parasitics extracted after its own clock and trunk routing, so
        these are the margins that it set, not what a later extraction left.
      - release 1.1 sign-off runs

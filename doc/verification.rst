@@ -342,7 +342,7 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-scan``
      - Shifts a pattern through every chain of both levels (Verilator, cells from Liberty) and checks that it
        arrives after exactly the chain's traced length, and that every scan cell is on a chain.
-     - passes on both final databases (8 chains of 179 to 180 in the partition, 40 at the top)
+     - passes on both release 1.1 final databases (8 chains of 178 to 182 in the partition, 40 at the top)
    * - X check
      - ``check-xprop``
      - Four-state RTL simulation in Icarus: no control output unknown after reset, through a ring access and
@@ -364,7 +364,7 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - The bench from start 2, all ones and random starts (1 to 200 on RTL, 1 to 40 on the synthesized
        netlists of both levels), ``bist_busy`` and ``workload``, with no forced reset edge; each run must
        pass (see Random start states).
-     - passes, RTL and synthesized netlists (484 of 484 runs, 367 s on 4 jobs)
+     - passes, release 1.1's RTL and synthesized netlists (484 of 484 runs)
    * - floorplan and scan
      - ``ci-floorplan``
      - Macro rows and orientation, spines, pin sides, utilization, keep-out, supply layers, eight chains
@@ -383,13 +383,13 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-clock-balance``
      - The clock arrival at the four partitions' ``clk`` and ``ring_clk`` pins within 0.1 ns of each other at
        the slow corner, from the final parasitics.
-     - passes: clk 1.130 to 1.156 ns, ring_clk 2.173 to 2.204 ns
+     - passes: clk 1.129 to 1.151 ns, ring_clk 2.174 to 2.220 ns (release 1.1)
    * - trunks
      - ``check-trunk``
      - Clock trunks at twice default width and spacing from the pin to each partition's first buffer; only a
        trunk buffer's pin access may be narrower, on Metal2 and within 2.1 um of the pin.
      - passes, final layouts of both levels: every trunk segment at twice the default width or more, 56
-       pin-access tapers on Metal2 reaching at most 2.03 um beyond their pins (2.1 um allowed)
+       pin-access tapers on Metal2 reaching at most 2.02 um beyond their pins (2.1 um allowed, release 1.1)
    * - TM2.bR
      - ``check-tm2``
      - TopMetal2 lines over 5 um wide keep 5 um from a neighbour that runs beside them for over 50 um.
@@ -397,13 +397,14 @@ named in the README, and "placed" means the check ran on a placed database, not 
    * - EM
      - ``check-em``
      - Every strap, via and rail under 60% of the technology LEF's DC density at 1.25 times peak power,
-       from the currents that sign-off's ir check writes.
-     - passes on every layer and via of both levels: top Metal1 66% (VDD) and 48% (VSS) of the limit,
-       TopVia2 40%; partition Metal1 39%
+       from the currents that sign-off's ir check writes. Each worst figure is given as a share of the
+       LEF's DC limit.
+     - passes on every layer and via of both levels (release 1.1): top Metal1 37% of the LEF's DC limit,
+       TopVia2 24%; partition Metal1 23%
    * - IR sum
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.
-     - passes: 0.46% on VDD and 0.41% on VSS over both levels
+     - passes: 0.46% on VDD and 0.41% on VSS over both levels (release 1.1)
    * - flat timing
      - ``check-flat-timing``
      - Both levels' final netlists linked flat in OpenSTA with the top's parasitics and the partition's read
@@ -413,7 +414,8 @@ named in the README, and "placed" means the check ran on a placed database, not 
        that the partition's constraints hold in a mode held in every copy. Setup and hold must be met
        everywhere, every loaded net must carry parasitics and no constraint may match nothing. The fault
        target gives one accumulator memory of partition 2 an 8 ns read and expects that path to fail.
-     - passes in every mode and corner: worst setup +0.314 ns (slow), worst hold +0.033 ns (fast)
+     - passes in every mode and corner, capture included (release 1.1): worst setup +0.306 ns (slow), worst
+       hold +0.048 ns (fast)
 
 Clock-tree slew is judged by sign-off's clocks check at every clock pin. The constraints set no clock-path
 slew limit of their own, so the project keeps no check of its own for it. Release 1.0 had one, which found no

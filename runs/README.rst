@@ -41,7 +41,10 @@ top, H-trees           final        +0.362      0             +0.030     0      
 top, H-trees           sign-off     +0.314      0             +0.037     0            0         .            top_rebuild.rst
 release 1.0 part       sign-off     +0.752      0             +0.032     0            0         51.4%        release_1_0.rst
 release 1.0 top        sign-off     +0.302      0             +0.050     0            0         .            release_1_0.rst
+release 1.1 part ECO   sign-off     +0.747      0             +0.045     0            0         51.5%        release_1_1.rst
+release 1.1 top ECO    sign-off     +0.306      0             +0.115     0            0         .            release_1_1.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 
 The run record Top gate-level simulation from random start 2 traces one failing
-start and has no stage row.
+start and has no stage row, nor do the records Functional ECO for the late column interface error (its
+development runs) and Late column interface errors on release 1.0 and 1.1 (bench runs).
