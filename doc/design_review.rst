@@ -238,7 +238,8 @@ named in the README.
        with the error pipeline and holds the finished row's mark on ``res_error``; the top sends the header
        once the row has ended.
      - col_error (every part of a row, four and two gain lanes), equiv and frozen at both levels
-     - passed: col_error fails on release 1.0's RTL and passes on release 1.1's
+     - passed: col_error fails on release 1.0's RTL and passes on release 1.1's; equiv and frozen pass in
+       both levels' release 1.1 sign-off runs
    * - 28
      - With the header sent after the row's end (row 27), the drain of a row starts about 490 cycles later
        than in release 1.0. At N = 2 the sink may stall only 242 cycles a row before the next row is dropped,
@@ -255,4 +256,4 @@ named in the README.
      - A capture mode at both levels, with one clock pulsed per capture cycle at 20 MHz and the paths between
        the clocks bounded by one tester period, with the reason in the constraints and the integration notes.
      - sign-off's timing, crossings and constrained checks in capture
-     - passed on the release 1.0 layouts; see the README for release 1.1
+     - passed: both levels' release 1.1 sign-off runs

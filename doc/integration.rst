@@ -365,9 +365,11 @@ A capture cycle that pulses both clocks is not timed, and may capture wrong data
 between them. At the top, the partitions are timed through their timing views, which are written in func
 mode. What ``test_mode`` changes inside a partition is covered by the partition's own capture timing.
 
-The capture mode was timed by sign-off's timing and crossings checks on the release 1.0 layouts of both
-levels, and every path meets. Its worst hold is the same path as in func at both levels, and its worst
-removal is on a reset synchronizer's own flip-flop.
+The capture mode was first timed by sign-off's timing and crossings checks on the release 1.0 layouts of
+both levels (the table below), and every path met. Its worst hold is the same path as in func at both
+levels, and its worst removal is on a reset synchronizer's own flip-flop. Release 1.1's sign-off runs
+include the mode at both levels and pass it, with the worst hold at the fast corner +0.045 ns in the
+partition and +0.115 ns at the top, the same paths as in func.
 
 ==========  ======  ================  ===============  ===================  ==================
 Level       Corner  Setup slack (ns)  Hold slack (ns)  Recovery slack (ns)  Removal slack (ns)
