@@ -27,13 +27,13 @@ the same clone passed. `signoff run --release` then gave `SIGNOFF PASS` at both 
 declared under `[frozen]` and `equiv` proving each final netlist against the patched RTL resynthesized (run
 record Release 1.1). The figures below come from that run.
 
-- **`cdec_part` is signed off**: `SIGNOFF PASS cdec_part` (33 checks in the release run). The ECO added 10 cells,
-  removed 4, resized none, moved none and rerouted 103 nets; hold at the fast corner rose from +0.032 to
-  +0.045 ns, since the ECO repaired hold from the parasitics of its own routing.
-- **`cdec_top` is signed off**: `SIGNOFF PASS cdec_top` (33 checks in the release run). The ECO added 90 cells,
-  removed 21, resized none, moved none and rerouted 294 nets; hold at the fast corner rose from +0.050 to +0.115 ns. The top gets both
-  its own change and the partition's new views, with the partition's pins unchanged, so its floorplan,
-  trunks and H-trees stand.
+- **`cdec_part` is signed off**: `SIGNOFF PASS cdec_part` (33 checks in the release run). The ECO added
+  10 cells, removed 4, resized none, moved none and rerouted 103 nets. Hold at the fast corner rose from
+  +0.032 to +0.045 ns, since the ECO repaired hold from the parasitics of its own routing.
+- **`cdec_top` is signed off**: `SIGNOFF PASS cdec_top` (33 checks in the release run). The ECO added 90
+  cells, removed 21, resized none, moved none and rerouted 294 nets, and hold at the fast corner rose from
+  +0.050 to +0.115 ns. The top takes its own change and the partition's new views. The partition's pins
+  are unchanged, so the top's floorplan and H-trees stand, and its trunks were routed again on their rule.
 - **Function**: every column interface error flags the header of its own row, which now leaves once the
   row has ended (interface specification, section Column interface). The bench's `col_error` run injects
   errors in every part of a row at four and two gain lanes; it fails on release 1.0's RTL and passes on
