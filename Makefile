@@ -332,3 +332,4 @@ include $(ROOT)/mk/physical.mk
 include $(ROOT)/mk/handoff.mk
 include $(ROOT)/mk/eco.mk
 include $(ROOT)/mk/signoff.mk
+include $(ROOT)/mk/power.mk
