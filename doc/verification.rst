@@ -166,6 +166,30 @@ The testbench cannot override parameters, so the two-lane build has a project te
 that all beats match. That run fails on a four-lane build. It covers review row 9. The same script then runs
 ``col_error``, which takes its cycles from the build's number of gain lanes.
 
+Clock gates
+~~~~~~~~~~~
+
+Clock gating is part of the power plan, so a gated clock must pulse only in a cycle that asks for it. The
+bench script ``tests/bench/run.sh`` binds a check (``tests/bench/clock_gates.sv``) into every
+``cdec_clock_gate`` of the RTL. That is 40 gates: eight in each partition (both ports of both accumulator
+memories, both coefficient memories, the gain lanes and the BIST collar) and two for each line buffer at the
+top (the macro and its collar). The kit's cell latches ``GATE`` and ``SCE`` while ``clk`` is low, so a cycle
+asks for a pulse when the wrapper's ``enable`` or ``test_enable`` is high, or its ``rst_n`` low, as ``clk``
+rises. From the first falling edge of ``clk`` on, the check requires a ``gclk`` pulse in exactly those
+cycles. The first mismatch ends the run with ``BENCH FAIL`` and names the gate, for example::
+
+   ERROR at 264.254 ns: clock gate cdec_tb.dut.u_part0.u_gate_coef0.u_gate_check: gclk pulsed with enable, test_enable and reset all off
+
+The check is not part of the sign-off testbench, because sign-off does not let its testbench look inside the
+design and its design check rejects the ``bind``. Sign-off's gate-level and mutant runs would not reach the
+gates either, since a netlist has no ``cdec_clock_gate`` and the mutant runs flatten the design. The check
+therefore runs wherever the bench script builds the bench on RTL: ``make check-clock-gates`` runs all twelve
+runs on release 1.1's RTL in CI and among ``make signoff``'s own checks, and CI's two-lane build has it too.
+Sign-off's faults check applies the clock-gate mutant as a patch (fault ``clock_gate_reset_inverted`` of the
+partition) and requires ``check-clock-gates`` to fail on it. We also saw the check fail on the same gate stuck
+open (the message above) and on the patch of ``check-random-start``'s fault target, which shuts every gate in
+reset.
+
 Figures
 ~~~~~~~
 
@@ -201,10 +225,24 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 Nine mutants of the draw survived the testbench in the trial netlist's draw, three at the partition level and six at the
-top. One is now caught by the reset_handshake run. The other eight change nothing that the ports can show under
-the specification, and are listed here with the reason. Three of these would only show on a macro with a real
-defect, which the testbench cannot create from the ports (``MBIST_INJECT`` inverts the expected value at the
-compare, so an injected run fails with or without the mutant).
+top. One is now caught by the reset_handshake run, and the clock-gate mutant by the clock gate check on RTL
+(section Clock gates), though sign-off still counts it as a survivor. The other seven change nothing that the
+ports can show under the specification, and are listed here with the reason. Three of these would only show on
+a macro with a real defect, which the testbench cannot create from the ports (``MBIST_INJECT`` inverts the
+expected value at the compare, so an injected run fails with or without the mutant).
+
+The mutant runs of 2026-12-26 on the working tree gave these figures. Every survivor is a row of the table.
+
+=========  ===============  ================  ============================================================
+Level      All modules      Control logic     Survivors
+=========  ===============  ================  ============================================================
+partition  27 of 30 caught  19 of 20 caught   ``read_step`` and ``res_data`` never reset, ``bist_write``
+                                              stuck at 1, the clock gate of coefficient memory 0
+top        27 of 30 caught  18 of 20 caught   ``bist_ren`` of line buffer 0, ``A_BIST_CLK`` inverted,
+                                              ``meta`` of partition 0's reset synchronizer stuck at 1, the
+                                              clock gate of coefficient memory 0 in partition 2, bit 4 of
+                                              the BIST timer
+=========  ===============  ================  ============================================================
 
 .. list-table::
    :header-rows: 1
@@ -244,16 +282,20 @@ compare, so an injected run fails with or without the mutant).
        already holds, and the write-through of the single-port macro returns that same word. The other
        cycles write word 0 with 0 after the last element, which left 0 there, or come before the first
        element, which writes every word, or after a run cut short, whose contents are left open.
-   * - part
+   * - part, top
      - ``!rst_n`` inverted in the clock gate of coefficient memory 0 (``cdec_clock_gate.sv:15``), found in
-       the release 1.0 and 1.1 sign-off runs
+       the release 1.0 and 1.1 sign-off runs, and at the top in partition 2
      - The gate is shut while the core reset is asserted and open in every cycle out of reset, whatever its
        enable.
-     - Not caught. Out of reset the macro sees an edge in every cycle, but its ``MEN`` is low outside the
-       accesses, so it does nothing with them, and the registers behind the gate clear asynchronously in
-       reset. A gate shut in reset shows only where a clear acts on its edge alone, from a random start
-       in the gate-level runs, which ``check-random-start`` covers with its planted fault; the mutants run
-       on RTL from zeros.
+     - Caught on RTL by the clock gate check (``make check-clock-gates``, and as sign-off's fault
+       ``clock_gate_reset_inverted``), which requires a ``gclk`` pulse in exactly the cycles whose
+       enable, test enable or reset asks for one. With the mutant every run of the bench script fails at
+       14.284 ns, in the power-on reset, with "no gclk pulse in a cycle that asked for one" at
+       ``u_part0.u_gate_coef0`` (at ``u_part2.u_gate_coef0`` with the mutant in partition 2 alone).
+       Sign-off's mutant runs still count it as a survivor, because their testbench sees only the ports, where
+       it changes nothing. Out of reset the macro sees an edge in every cycle, but its ``MEN`` is low outside
+       the accesses, so it does nothing with them, and the registers behind the gate clear asynchronously in
+       reset.
    * - top
      - ``!cmd_write`` inverted in ``bist_ren`` of line buffer 0 (``cdec_linebuf_collar.sv:71``)
      - The collar asserts ``BIST_REN`` on the march's writes instead of its reads, so it compares the

@@ -21,9 +21,9 @@ RANDOM_START_JOBS ?= 8
 
 .PHONY: check-all check-faults check-scan check-scan-fault check-xprop check-xprop-fault \
 	check-latency check-latency-fault check-bist-netlist check-bist-netlist-fault check-random-start \
-	check-random-start-fault
+	check-random-start-fault check-clock-gates
 
-check-all: check-scan check-xprop check-latency check-bist-netlist check-random-start
+check-all: check-scan check-xprop check-latency check-bist-netlist check-random-start check-clock-gates
 
 check-faults: check-scan-fault check-xprop-fault check-latency-fault check-bist-netlist-fault check-random-start-fault
 
@@ -64,3 +64,8 @@ check-random-start: eco-rtl
 check-random-start-fault:
 	$(ROOT)/checks/random_start/fault.sh --seeds $(RANDOM_START_SEEDS) --netlist-seeds $(RANDOM_START_NETLIST_SEEDS) \
 	  --jobs $(RANDOM_START_JOBS) $(CHECKS_OUT)/random_start_fault
+
+# Every run of the bench on the RTL with each clock gate's pulses checked against its enable, test
+# enable and reset, which sign-off's bench may not look at
+check-clock-gates: eco-rtl
+	BUILD_DIR=$(CHECKS_OUT)/clock_gates RTL_DIR=$(CHECK_RTL) $(ROOT)/tests/bench/run.sh

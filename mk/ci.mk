@@ -5,7 +5,7 @@ CI_OUT := $(ROOT)/build/ci
 
 .PHONY: ci ci-model ci-bench ci-part-flow ci-floorplan ci-early ci-two-lane
 
-ci: ci-model ci-two-lane ci-bench ci-part-flow ci-floorplan ci-early
+ci: ci-model ci-two-lane ci-bench check-clock-gates ci-part-flow ci-floorplan ci-early
 	@echo "ci: all checks passed"
 
 ci-model:

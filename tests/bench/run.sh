@@ -31,11 +31,14 @@ models=("$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
         "$root/tb/cells/sg13g2_slgcp_1.v")
 
+# Sign-off's bench may not look inside the design, so the clock gate check is bound in here only
+checks=("$root/tests/bench/clock_gates.sv")
+
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL $defines \
   --x-initial unique --x-assign unique --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -I"$root/tb" --top-module cdec_tb --Mdir "$build/obj" -o cdec_tb \
-  "${rtl[@]}" "${models[@]}" "$root/tb/cdec_tb.sv" > "$build/build.log" 2>&1 || {
+  "${rtl[@]}" "${models[@]}" "$root/tb/cdec_tb.sv" "${checks[@]}" > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"
   echo "build failed, see $build/build.log"
   exit 1
