@@ -201,6 +201,46 @@ The block holds its static IR drop within 2% per rail at 1.25 times peak power, 
 chip's own drop up to the taps must be budgeted on top of it. The power figure counts the partitions at the
 52.7 mW of their own sign-off run.
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every free gap of four sites or more in both levels' rows holds a decap cell (``sg13g2_decap_8`` where seven
+sites fit, else ``sg13g2_decap_4``), and only the gaps of one to three sites hold plain filler. The peak-current
+regions (the gain lanes, the macros' pin edges and the clock buffers) are therefore covered as fully as any
+other part of the rows. The Liberty files give no capacitance for these cells, so ``make decap-cap``
+(``flow/lib/decap_cap.py``) simulates each cell's kit netlist with the kit's ngspice models, by a 1 MHz AC
+analysis at the corner's supply: 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` at the
+typical corner. The same method reads an inverter's input capacitance within 10% of its Liberty figure.
+The figures are the cells' transistors only, without layout parasitics. Leakage is the Liberty's.
+
+=========================  ===================  ==================  =====================================
+Level                      Cells                Share of the free   Capacitance, slow / typical / fast;
+                           (``decap_8``,        row area            leakage, slow / typical / fast
+                           ``decap_4``)
+=========================  ===================  ==================  =====================================
+``cdec_part``, each        12,721, 2,470        89.0%               472 / 496 / 515 pF;
+                                                                    2.8 / 11.0 / 41.0 uW
+``cdec_top``, own rows     81,259, 2,593        98.3%               2.79 / 2.93 / 3.05 nF;
+                                                                    16.3 / 65.3 / 242.5 uW
+block, top and four        .                    .                   4.68 / 4.91 / 5.11 nF;
+partitions                                                          27.3 / 109.5 / 406.4 uW
+=========================  ===================  ==================  =====================================
+
+The counts and shares come from the stage's log of ``make part-spares`` and ``make top-spares`` (run
+record Spare cells and decap on the release 1.1 layouts). The chip's power-integrity model can take the
+block's decap as one capacitance per level between VDD and VSS, spread over the level's rows.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a later metal-only change: 20 clusters in each partition and
+23 at the top, each with two scan flip-flops (clocked and reset), a MUX2, two delay cells, an XOR2, an AND2,
+an OR2, a buffer, two NAND2, two NOR2 and two inverters, with every input tied low. The specification,
+section ECO readiness, gives the plan. ``spares.txt`` in each level's hand-off folder lists every spare cell
+with its master, place and orientation, and says whether it is free or used. A free spare flip-flop is on
+no scan chain and a change that takes one splices it into a chain, so the chain lengths below stay as
+listed until such a change.
+
 Operation
 ---------
 
@@ -401,7 +441,7 @@ in ``cdec_part/`` where it applies)
 ``_fast.lib``                             own (func mode, no derate, clock insertion as tree arcs)
 ``cdec_top.v``                            final netlist without physical cells, instantiating
                                           ``cdec_part`` four times
-``cdec_top_physical.v``                   the same with fill, tap and antenna cells
+``cdec_top_physical.v``                   the same with fill, decap, tap and antenna cells
 ``cdec_top_slow.spef``, ``_typ``,         parasitics per corner
 ``_fast``
 ``cdec_top_func.sdc``, ``_mbist``,        constraints of each mode, resolved from the project's SDC
@@ -409,6 +449,8 @@ in ``cdec_part/`` where it applies)
 ``ir_em.txt``                             IR drop per rail and EM on every layer and via at 1.25 times
                                           peak power, with the taps' currents
 ``column_array.pins``, ``readout.pins``   pin orders of the south and north edges
+``spares.txt``                            every spare cell with its master, place, orientation and
+                                          state
 ``checks.txt``, ``MANIFEST``              the checks' results, and each file with its source and
                                           checksum
 ``../bist.log``                           memory BIST on every macro in the final netlists of both

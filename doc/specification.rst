@@ -748,3 +748,86 @@ included. At RTL freeze the partition synthesizes to 14,899 cells and is 17,392 
 synthesizes to 6,535 cells (the partitions as black boxes), 9,083 placed and 11,921 routed with its
 clock tree, repeaters and hold cells (and 766 antenna diodes), 81,489 in all. The top's growth over the plan is the hold cells at the
 line buffers' and partitions' inputs (about 1,150) and the repeaters of the band's long wires.
+
+ECO readiness
+-------------
+
+A fix found after the base layers are frozen can only be made in metal if the rows already hold gates and
+flip-flops to build it from. Release 1.2 therefore puts clusters of spare cells into both levels. Release
+1.1's late-error fix, a base-layer ECO that placed new cells, is the change that we size them against.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+Every cluster holds the same cells. They cover the gates that synthesis uses most in both levels, a
+register, and what hold repair needs.
+
+=========================  =====  ============================================================
+Cell                       Count  Use
+=========================  =====  ============================================================
+``sg13g2_sdfrbpq_1``       2      register, with reset and scan
+``sg13g2_mux2_1``          1      select, enable
+``sg13g2_dlygate4sd3_1``   2      hold repair
+``sg13g2_xor2_1``          1      compare, parity
+``sg13g2_and2_1``          1      with ``or2``, an and-or such as ``a21o``
+``sg13g2_or2_1``           1
+``sg13g2_buf_2``           1      repeater, hold repair
+``sg13g2_nand2_1``         2
+``sg13g2_nor2_1``          2
+``sg13g2_inv_2``           2
+``sg13g2_tielo``           4      ties the inputs, at most seven pins each
+=========================  =====  ============================================================
+
+Every input is tied low by the cluster's tie cells, at most seven pins to a tie cell so that no tie net
+reaches the library's fanout limit of 8. Outputs are left unconnected. The flip-flops are the scan flip-flop
+with reset that the design uses everywhere, so one cell serves as a plain, a reset and a scan register.
+
+The spare flip-flops take a clock and a reset when they are inserted, so that a metal-only change never has
+to touch the clock tree or the reset tree. Their ``CLK`` goes to a leaf of the core clock that is reached
+from the ``clk`` pin through buffers and inverters only (never behind a clock gate), lies within 200 um
+and has room for both flip-flops under the fanout limit. Where no leaf has room, the nearest leaf buffer
+is cloned onto its own parent net and drives only the cluster's flip-flops (``spare_NN_clock``). The
+``RESET_B`` pins take a branch of the core reset, the synchronizer output that most ungated core
+flip-flops use, with room for both, or a clone of that branch's buffer (``spare_NN_reset``). A spare
+flip-flop therefore never takes the raw reset input.
+
+Free spare flip-flops stay off the scan chains. A free spare holds a constant, so scanning it tests only
+its tie, and the chains keep release 1.1's lengths and balance. A change that takes a spare flip-flop
+splices it into the chain next to the register whose cone it joins, which is three metal connections
+(``SCD``, ``SCE`` and the next scan input), and the scan check then requires it on a chain.
+
+Cells are named ``spare_NN_`` followed by their role (``flop0``, ``nand1``, ``tie2``), where NN is the
+cluster. The sign-off configurations, the scan check and the hand-off match them by ``spare_*``.
+
+Placement
+~~~~~~~~~
+
+Each level's core is cut into tiles of one pitch, and a cluster goes to the area-weighted centre of the
+logic in every tile whose standard cells cover at least a set share of it. The cells take the free sites
+nearest that centre, in rows only, never under a macro or its halo, in a channel or over a hard placement
+blockage. No existing cell moves.
+
+=============  ==============  =====  ========  =====  ===============  ==================
+Level          Pitch (um)      Share  Clusters  Cells  Area             Farthest from its
+                                                                        cluster's centre
+=============  ==============  =====  ========  =====  ===============  ==================
+partition      170 x 130       15%    20        402    6,225 um2, 2.6%  66.7 um
+top            340 x 130       8%     23        450    6,989 um2, 2.5%  64.4 um
+=============  ==============  =====  ========  =====  ===============  ==================
+
+The share is of each level's standard-cell area before the spares (243,832 um2 in a partition, 274,631 um2
+at the top). The partition's pitch gives two rows of clusters along the band between its macros and one
+in its north channel. Measured from each cell to the nearest cluster centre (along x plus along y), half of
+a partition's cells lie within 71 um, 90% within 113 um and all within 272 um, the farthest in the south
+channel between the lower macros. A spare that far from its cone adds a wire of a few hundred um, which at
+the slow corner costs a small gate on the order of 0.1 ns, against the partition's 0.75 ns of setup slack;
+the drill below measures it on a real change. The top's logic is thin away from its centre and the line
+buffers, so its tiles are twice as wide and need only about half the share. Half of its cells lie within
+102 um of a cluster centre and 90% within 206 um. The rest are mostly the long-wire repeaters between the
+line buffers and the column port buffers in the south strip, up to 975 um away. A change there would
+itself be a repeater or a buffer, which the nearest cluster's buffer serves.
+
+Release 1.1's partition change needed three registers, an inverter, an ``a21o``, two NAND2, a NOR2, a
+MUX2 and one hold cell. The two clusters nearest the column interface hold four flip-flops, two AND2 and
+two OR2 for the ``a21o``, four NAND2, four NOR2, four inverters, two MUX2 and four delay cells, so the
+change fits them. The metal-only ECO drill builds it from spares alone (run record Metal-only ECO drill).

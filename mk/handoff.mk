@@ -45,6 +45,9 @@ define handoff_views
 	  openroad -no_init -no_splash -exit $(HANDOFF_FLOW)/sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(mode).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/$(1)/sdc_$(mode).log; exit 1; }
 	)
+	openroad -python -no_splash -exit $(HANDOFF_FLOW)/spares.py $(2)/6_final.odb $(HANDOFF)/$(1)/spares.txt \
+	  > $(HANDOFF_WORK)/$(1)/spares.log 2>&1 || { grep -v ORD-0039 $(HANDOFF_WORK)/$(1)/spares.log; exit 1; }
+	grep "^spares:" $(HANDOFF_WORK)/$(1)/spares.log
 endef
 
 # Checks of one level's views, $(1) level, $(2) final results, $(3) signoff folder, $(4) libraries of the
@@ -118,6 +121,7 @@ handoff_sources = $(1).gds=$(2)/6_final.gds $(1).lef=$(4)/$(1).lef \
 	"$(1).v=flow/handoff/netlist.tcl from $(2)/6_final.odb, without physical cells" \
 	"$(1)_physical.v=flow/handoff/netlist.tcl from $(2)/6_final.odb" \
 	$(foreach mode,$(HANDOFF_MODES),"$(1)_$(mode).sdc=flow/handoff/sdc.tcl from flow/sdc/$(1).sdc, mode $(mode)") \
+	"spares.txt=flow/handoff/spares.py from $(2)/6_final.odb" \
 	"checks.txt=checks/handoff on the files above" \
 	"ir_em.txt=flow/handoff/ir_em.py from $(3)/report.json, $(3)/ir and check-em"
 

@@ -10,9 +10,9 @@ EXPECT := $(PHYS)/expect.sh
 PHYS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF ?= $(PHYS_PLATFORM)/lef/sg13g2_tech.lef
 LAYER_MAP ?= $(PHYS_PLATFORM)/sg13g2.map
-# Release 1.1: the ECO's results
-PART_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco
-TOP_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco
+# Release 1.2: the results with spares and decap
+PART_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares
+TOP_RESULTS ?= $(PHYS_ROOT)/build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares
 PART_SIGNOFF ?= $(PHYS_ROOT)/build/signoff/cdec_part
 TOP_SIGNOFF ?= $(PHYS_ROOT)/build/signoff/cdec_top
 PART_CHECK_SDC ?= $(PHYS_ROOT)/flow/sdc/cdec_part.sdc

@@ -30,7 +30,7 @@ signoff:
 	echo "PASS signoff"
 
 # Partition: release 1.0 to GDS and its timing views, which the release 1.0 top is built on, then
-# release 1.1's ECO on that database
+# release 1.1's ECO on that database and release 1.2's spares and decap on the ECO's
 signoff-part-build: clean-part
 	$(MAKE) --no-print-directory part-place
 	$(MAKE) --no-print-directory part-cts
@@ -43,6 +43,9 @@ signoff-part-build: clean-part
 	$(MAKE) --no-print-directory part-eco-functional
 	$(MAKE) --no-print-directory part-eco-final
 	$(MAKE) --no-print-directory part-eco-views
+	$(MAKE) --no-print-directory part-spares
+	$(MAKE) --no-print-directory part-spares-final
+	$(MAKE) --no-print-directory part-spares-views
 
 # The test cases, generated again for the comparison with the committed ones
 signoff-part:
@@ -50,6 +53,7 @@ signoff-part:
 	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Top: release 1.0 to GDS on release 1.0's partition views, then release 1.1's ECO on that database
+# and release 1.2's spares and decap on the ECO's
 signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts
@@ -60,14 +64,16 @@ signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-final TOP_FILL=
 	$(MAKE) --no-print-directory top-eco-functional
 	$(MAKE) --no-print-directory top-eco-final
-	$(MAKE) --no-print-directory top-eco-views
+	$(MAKE) --no-print-directory top-spares
+	$(MAKE) --no-print-directory top-spares-final
+	$(MAKE) --no-print-directory top-spares-views
 
 signoff-top:
 	signoff run signoff/cdec_top.toml --out $(TOP_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the final databases and netlists
 # The BIST run with an injected fail goes into the hand-off's log too, so it reads the same netlists.
-FINAL_CHECK_INPUTS = SCAN_PART_ODB=$(ECO_PART_RESULTS)/6_final.odb SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
+FINAL_CHECK_INPUTS = SCAN_PART_ODB=$(SPARES_PART_RESULTS)/6_final.odb SCAN_TOP_ODB=$(SPARES_TOP_RESULTS)/6_final.odb \
 	LATENCY_NETLIST=$(PART_SIGNED)/layout/final.v \
 	BIST_TOP_NETLIST=$(TOP_SIGNED)/layout/final.v BIST_PART_NETLIST=$(PART_SIGNED)/layout/final.v
 

@@ -4,16 +4,16 @@ patience = 4
 
 [files]
 synth = "build/eco/cdec_part/synth/cdec_part.v"
-odb = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"
-gds = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.gds"
+odb = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb"
+gds = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.gds"
 
-# Release 1.1 is a functional ECO on release 1.0's final database (make rebuilds it from rtl/)
+# Release 1.2 adds spare cell clusters and decap to release 1.1's final database, which make builds
+# from release 1.0's by the functional ECO
 [frozen]
-start = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"
+start = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_26492_", "_26672_", "_26673_", "u_result_reg.res_error$_DFFE_PN0P_", "u_col_if.res_error$_DFFE_PN0P_",
-          "u_col_if.row_first_checked$_DFF_PN0_", "u_col_if.row_first_q$_DFF_PN0_"]
-reason = "the late-error fix (design review row 27) adds three flip-flops and their cones, removes the result register's res_error flip-flop and the gates that only it or the old row_error clear read, and the hold repair adds a delay cell"
+except = ["spare_*"]
+reason = "the spare clusters take free sites only; their flip-flops join clock leaves with room or a clone of a leaf buffer of their own, so the clock tree gains them as sinks"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -141,17 +141,24 @@ reason = "lockup latch where a chain passes from the ring_clk flops to the clk f
 # The scan check takes the partition alone (a top database of ""), since the top builds beside this run.
 [[fault]]
 name = "scan_enable_lost"
-build = "FAULT=enable ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
-command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb SCAN_TOP_ODB='\"\"'"
+build = "FAULT=enable ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb SCAN_TOP_ODB='\"\"'"
 says = "chain  2: FAIL, pattern never arrives intact"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"]
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb"]
 
 [[fault]]
 name = "scan_flop_bypassed"
-build = "FAULT=skip ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
-command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb SCAN_TOP_ODB='\"\"'"
+build = "FAULT=skip ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb SCAN_TOP_ODB='\"\"'"
 says = "cdec_part chains do not trace"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"]
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb"]
+
+[[fault]]
+name = "scan_spare_off_chain"
+build = "FAULT=spare ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb OUT=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb SCAN_TOP_ODB='\"\"'"
+says = "scan flops on no chain, first spare_00_flop0"
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb"]
 
 [[fault]]
 name = "xprop_unreset_tuser"
@@ -182,6 +189,13 @@ build = "make eco-synth"
 command = "make check-random-start RANDOM_START_JOBS=4"
 says = "runs fail: rtl:"
 needs = ["build/eco/cdec_part/synth/cdec_part.v", "build/eco/cdec_top/synth/cdec_top.v"]
+
+# Sign-off's surviving mutant of the clock gate of coefficient memory 0, which only the clock gate check sees
+[[fault]]
+name = "clock_gate_reset_inverted"
+patch = "tests/faults/clock_gate_reset_inverted.patch"
+command = "make check-clock-gates"
+says = "no gclk pulse in a cycle that asked for one"
 
 # Test cases that model/gen_cases.py writes, generated again by make signoff
 [[rebuilt]]

@@ -2,24 +2,22 @@ include = "signoff/cdec_top.limits.toml"
 design = "designs/cdec_top.json"
 patience = 6
 
-# The partition's ECO results; CI's early run gives the placed partition's views instead
+# The partition's release 1.2 results; CI's early run gives the placed partition's views instead
 [vars]
-part_views = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco"
+part_views = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares"
 
 [files]
 synth = "build/eco/cdec_top/synth/cdec_top.v"
-odb = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb"
-gds = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.gds"
+odb = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb"
+gds = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.gds"
 
-# Release 1.1 is a functional ECO on release 1.0's final database (make rebuilds it from rtl/)
+# Release 1.2 adds spare cell clusters and decap to release 1.1's final database, which make builds
+# from release 1.0's by the functional ECO
 [frozen]
-start = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"
+start = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_6001_", "_6002_", "_6003_", "_6004_", "_6753_", "_6754_", "_6755_", "_6756_", "_6757_", "_6758_",
-          "_6759_", "_6760_", "_7879_", "_7880_", "_7982_", "_8094_", "_8095_", "_8117_", "_8118_", "_8252_",
-          "_8253_", "u_sequencer.close_count*", "u_sequencer.row_closed$_DFF_PN0_",
-          "eco_clock_*"]
-reason = "the late-error fix (design review row 27) adds the sequencer's close counter and strobe (six flip-flops) and the cones of the readout's state and header flags and the line buffers' error registers, removes the 21 gates that only the old cones read, two buffers keep the new cones' loads within the fanout limit, two clones of leaf clock buffers clock the new registers, and the hold repair adds delay cells"
+except = ["spare_*"]
+reason = "the spare clusters take free sites only; their flip-flops join clock leaves with room or a clone of a leaf buffer of their own, so the clock tree gains them as sinks"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -168,37 +166,37 @@ reason = "lockup latch where a chain passes from the ring_clk flops to the clk f
 # Faults of the project's own checks
 [[fault]]
 name = "tm2_close_strap"
-build = "$PYTHON_EXE tests/faults/tm2_close_strap.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
+build = "$PYTHON_EXE tests/faults/tm2_close_strap.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
 command = "make check-tm2"
 says = "closest 4.000 um for 60.0 um"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.gds"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.gds"]
 
 [[fault]]
 name = "trunk_narrow"
-build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb trunk clk --narrow clk"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb trunk clk --narrow clk"
 command = "make check-trunk"
 says = "FAIL trunk clk top wires: net clk, 1 of 1 segments under 2 times the default width"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb"]
 
 [[fault]]
 name = "channel_wide"
-build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb move u_part3 5.0"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb move u_part3 5.0"
 command = "make check-channels"
 says = "FAIL channel u_part2-u_part3:"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb"]
 
 # Signoff's copies hold no sign-off results (layout/final.v, parasitics), so the flat check reads
 # the flow's final netlists as at CHECK_STAGE=place, without wires and with ideal clocks.
 [[fault]]
 name = "flat_slow_read"
 build = "echo 'set_assigned_delay -cell -from [get_pins u_part2/u_acc_mem0.u_macro/A_CLK] -to [get_pins {u_part2/u_acc_mem0.u_macro/A_DOUT[0]}] 8.0' >> flow/sdc/cdec_top.sdc"
-command = "make check-flat-timing CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.v"
+command = "make check-flat-timing CHECK_STAGE=place PART_FINAL_NETLIST=build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.v TOP_FINAL_NETLIST=build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.v"
 says = "1 failing endpoints, u_part2/u_acc_mem0.u_macro/A_DOUT[0] to u_part2/"
-needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.v"]
+needs = ["build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.v", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.v"]
 
 [[fault]]
 name = "clock_balance_slow_tap"
 build = "echo 'set_assigned_delay -cell -from [get_pins clock_trunk_clk_left_east_2/A] -to [get_pins clock_trunk_clk_left_east_2/X] 0.3' >> flow/sdc/cdec_top.sdc"
 command = "make check-clock-balance"
 says = "FAIL clock-balance clk:"
-needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.spef", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/cdec_part_slow.lib"]
+needs = ["build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb", "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.spef", "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/cdec_part_slow.lib"]

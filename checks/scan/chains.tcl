@@ -101,10 +101,22 @@ while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
 
+# A free spare flop (spare_*, Q unconnected) holds only a tie and stays off the chains until a
+# change takes it
+proc is_free_spare {inst} {
+  set q [$inst findITerm Q]
+  return [expr {[string match spare_* [$inst getName]] && ($q eq "NULL" || [$q getNet] eq "NULL")}]
+}
+
 set scan_cells 0
+set free_spares 0
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst]} {
-    incr scan_cells
+    if {[is_free_spare $inst]} {
+      incr free_spares
+    } else {
+      incr scan_cells
+    }
   }
 }
 
@@ -122,8 +134,15 @@ for {set c 0} {$c < $chain_count} {incr c} {
 }
 
 set on_chains [array size visited]
-puts "chains: $chain_count, scan cells: $scan_cells, on a chain: $on_chains"
+puts "chains: $chain_count, scan cells: $scan_cells, on a chain: $on_chains, free spare flops off the chains: $free_spares"
 if {$chain_count == 0 || $on_chains != $scan_cells} {
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![is_free_spare $inst] && ![info exists visited([$inst getName])]} {
+      lappend off [$inst getName]
+    }
+  }
+  puts "chains: FAIL, [llength $off] scan flops on no chain, first [lindex $off 0]"
   incr failures
 }
 

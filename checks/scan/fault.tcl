@@ -64,6 +64,12 @@ switch $fault {
     [$next findITerm SCD] disconnect
     [$next findITerm SCD] connect $bypass
   }
+  spare {
+    # A change takes a spare flop but leaves it off the chains
+    set victim [$block findInst spare_00_flop0]
+    set taken [odb::dbNet_create $block fault_taken]
+    [$victim findITerm Q] connect $taken
+  }
   default {
     error "unknown fault $fault"
   }

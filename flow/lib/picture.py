@@ -36,6 +36,8 @@ classes = {
     "flop": (902, 0x208020, 0),
     "fixed flop": (903, 0x1040ff, 0),
     "lockup": (904, 0xff0000, 0),
+    "decap": (905, 0xf0e0a0, 0),
+    "spare": (906, 0xe000e0, 0),
 }
 targets = {name: layout.layer(number, 0) for name, (number, _, _) in classes.items()}
 for name, master, status, x, y, orient in placements:
@@ -46,6 +48,10 @@ for name, master, status, x, y, orient in placements:
         cell_width, cell_height = cell_height, cell_width
     if not master.startswith("sg13g2_"):
         kind = "macro"
+    elif name.startswith("spare_"):
+        kind = "spare"
+    elif master.startswith("sg13g2_decap"):
+        kind = "decap"
     elif "dllrq" in master:
         kind = "lockup"
     elif re.match(r"sg13g2_s?df", master):
