@@ -19,6 +19,11 @@ keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
 reason = "the spare clusters take free sites only; their flip-flops join clock leaves with room or a clone of a leaf buffer of their own, so the clock tree gains them as sinks"
 
+# The kit's extra rules are left out at the top, as at a release. With the decap of release 1.2 in the
+# rows, each of its six decks took over an hour flat on the whole top; the partition still runs them.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
