@@ -332,5 +332,6 @@ include $(ROOT)/mk/physical.mk
 include $(ROOT)/mk/handoff.mk
 include $(ROOT)/mk/eco.mk
 include $(ROOT)/mk/spares.mk
+include $(ROOT)/mk/drill.mk
 include $(ROOT)/mk/signoff.mk
 include $(ROOT)/mk/power.mk

@@ -820,14 +820,17 @@ at the top). The partition's pitch gives two rows of clusters along the band bet
 in its north channel. Measured from each cell to the nearest cluster centre (along x plus along y), half of
 a partition's cells lie within 71 um, 90% within 113 um and all within 272 um, the farthest in the south
 channel between the lower macros. A spare that far from its cone adds a wire of a few hundred um, which at
-the slow corner costs a small gate on the order of 0.1 ns, against the partition's 0.75 ns of setup slack;
-the drill below measures it on a real change. The top's logic is thin away from its centre and the line
+the slow corner costs a small gate on the order of 0.1 ns, against the partition's 0.75 ns of setup slack.
+In the drill below, the farthest spare lay 194 um from its cone and setup slack stayed at +0.758 ns. The top's logic is thin away from its centre and the line
 buffers, so its tiles are twice as wide and need only about half the share. Half of its cells lie within
 102 um of a cluster centre and 90% within 206 um. The rest are mostly the long-wire repeaters between the
 line buffers and the column port buffers in the south strip, up to 975 um away. A change there would
 itself be a repeater or a buffer, which the nearest cluster's buffer serves.
 
 Release 1.1's partition change needed three registers, an inverter, an ``a21o``, two NAND2, a NOR2, a
-MUX2 and one hold cell. The two clusters nearest the column interface hold four flip-flops, two AND2 and
-two OR2 for the ``a21o``, four NAND2, four NOR2, four inverters, two MUX2 and four delay cells, so the
-change fits them. The metal-only ECO drill builds it from spares alone (run record Metal-only ECO drill).
+MUX2 and one hold cell. Any two clusters hold four flip-flops, two AND2 and two OR2 for the ``a21o``, four
+NAND2, four NOR2, four inverters, two MUX2 and four delay cells, so the change fits the two nearest the
+column interface. The metal-only ECO drill builds it from spares alone on release 1.0's partition with the
+same clusters, and takes ten cells of clusters 04 and 13 in the partition's channel (run record Metal-only
+ECO drill). The column interface sits at the south end of the channel, where no tile has enough logic
+for a cluster, so its cones reach 90 to 194 um up to those clusters.

@@ -15,6 +15,22 @@ cdec_part,setup_slack_ns,0.746575
 cdec_part,synth_cells,14893
 cdec_part,timed_endpoints,15768
 cdec_part,wire_length_um,780266
+cdec_part_drill,bench_peak_from_ns,1.79072e+06
+cdec_part_drill,bench_peak_to_ns,1.79261e+06
+cdec_part_drill,bench_row_cycles,66560
+cdec_part_drill,cell_area_um2,249885
+cdec_part_drill,core_area_um2,852650
+cdec_part_drill,die_area_um2,881572
+cdec_part_drill,excepted_endpoints,2420
+cdec_part_drill,exceptions,24
+cdec_part_drill,hold_slack_ns,0.028607
+cdec_part_drill,max_delays_ns,57.1428
+cdec_part_drill,period_ns,7.1428
+cdec_part_drill,power_mw,53.2046
+cdec_part_drill,setup_slack_ns,0.757786
+cdec_part_drill,synth_cells,14893
+cdec_part_drill,timed_endpoints,15928
+cdec_part_drill,wire_length_um,794955
 cdec_top,bench_peak_from_ns,1.79072e+06
 cdec_top,bench_peak_to_ns,1.79261e+06
 cdec_top,bench_row_cycles,66560
