@@ -8,16 +8,19 @@ its west edge. The block contains four hardened partitions (``cdec_part``, 1,690
 top (``cdec_top``), and both levels are handed over. Ports, registers and their behaviour are given in the
 interface specification.
 
-The figures below come from the rebuilt layouts of both levels and their sign-off runs (run records Partition
-rebuild at the die-area goal and Top rebuild and sign-off), built from the flow as of commit 2d7e356.
+The figures below are release 1.2's, whose layouts are release 1.1's with spare cells and decap added by an
+ECO at both levels (run record Spare cells and decap on the release 1.1 layouts). Each figure names the run
+that gave it. They come from the release 1.2 run (the fresh-clone ``make signoff`` of commit 7231365): its
+sign-off runs of the partition and the top and the project's own checks on the same layouts.
 
 Outline and pins
 ----------------
 
 The partitions stand in one row, 20 um above the south edge and 29.84 um apart, with partition p's lower left
 corner at x = 10.08 + 1,719.84p um. The line buffers and the top's logic sit in a band along the north edge.
-The abstract blocks every layer from Metal1 to TopMetal2 over the whole block, so no wire of the chip may pass
-over it.
+The abstract blocks every layer from Metal1 to TopMetal2 from the west edge to x = 6,863.6 um over the full
+height, so no wire of the chip may pass over the block. Only a 6.4 um strip along the east edge, which holds
+no shape of the block, is left open.
 
 =======  ============================================================  ==========================
 Edge     Ports                                                         Neighbour
@@ -60,15 +63,19 @@ should be balanced to it.
 ====================  ====================  ====================  ====================
 Insertion delay       slow (1.08 V 125 C)   typical (1.2 V 25 C)  fast (1.32 V -40 C)
 ====================  ====================  ====================  ====================
-``clk``, views        1.84 to 2.58 ns       1.19 to 1.67 ns       0.84 to 1.17 ns
-``clk``, mean         2.42 ns               1.52 ns               1.03 ns
-``ring_clk``, views   1.98 to 2.42 ns       1.31 to 1.60 ns       0.94 to 1.14 ns
-``ring_clk``, mean    2.63 ns               1.67 ns               1.15 ns
+``clk``, views        1.85 to 2.58 ns       1.20 to 1.67 ns       0.84 to 1.17 ns
+``clk``, mean         2.42 ns               1.52 ns               1.02 ns
+``ring_clk``, views   2.00 to 2.45 ns       1.33 to 1.62 ns       0.95 to 1.15 ns
+``ring_clk``, mean    2.65 ns               1.69 ns               1.16 ns
 ====================  ====================  ====================  ====================
 
-The views give the smallest and largest insertion delay, the mean rows the mean arrival at the registers that
-sign-off measured with its 5% derates. Each clock reaches the four partitions through a balanced H-tree, and
-their pins agree within 0.03 ns at the slow corner.
+The views rows give the smallest and largest insertion delay of a rising clock in release 1.2's timing views,
+and the mean rows the mean arrival at the registers that the release 1.2 top run measured with its 5%
+derates. Note that the views label ``ring_clk``'s larger arc ``min_clock_tree_path`` and its smaller one
+``max_clock_tree_path`` (2.45 and 2.00 ns at the slow corner), so a tool that takes the labels as they stand
+swaps them. Each clock reaches the four partitions through a balanced H-tree. At the slow corner their
+``clk`` pins lie within 0.023 ns of each other (1.128 to 1.152 ns) and their ``ring_clk`` pins within
+0.046 ns (2.174 to 2.220 ns), by the project's clock balance check on release 1.2's top.
 
 Resets
 ------
@@ -180,26 +187,43 @@ VSS    865.92, 2,007.68, 3,149.44, 4,291.20, 5,432.96, 6,574.72
 The chip's straps must reach each tap on TopMetal2, and keep 5 um from any other TopMetal2 line where either
 is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR).
 
-Peak load is a conversion's last sweep and the line-buffer writes that follow it. The top's sign-off power run
-took the workload run's activity over that window (1,885 ns) and gave 271.4 mW in all, 245.8 mW of it in the
-macros. At 1.25 times peak power, the load for which the block's IR drop and EM are signed off, that is 339 mW.
-The tap currents come from the top's IR run, which feeds each rail from its six taps, and are scaled by 1.25.
+Peak load is a conversion's last sweep and the line-buffer writes that follow it. Over that window of the
+workload run (1,885 ns), the release 1.2 top run gives 273.9 mW for the block, each partition counted at the
+53.2 mW of its own release 1.2 run (212.9 mW in the four) and 34.9 mW in the line buffers. At 1.25 times
+peak power, the load for which the block's IR drop and EM are signed off, that is 342 mW. The tap currents
+come from the top's IR run, which feeds each rail from its six taps, and are scaled by 1.25. The EM figures
+are the worst current density on each layer and via as a share of the technology LEF's DC limit, by the
+project's EM check on the IR runs' currents at 1.25 times peak power. The bar is 60% of that limit on every
+layer and via.
 
-==========================================  ==========================================================
-At 1.25 x peak power                        Value
-==========================================  ==========================================================
-power                                       339 mW (271.4 mW at peak)
-current per rail at 1.2 V                   283 mA (226.2 mA at peak)
-VDD taps, west to east                      36.8, 40.5, 54.1, 51.6, 42.5 and 57.4 mA
-VSS taps, west to east                      57.7, 44.6, 50.4, 54.8, 40.3 and 34.9 mA
-static IR drop inside the block             0.46% (VDD) and 0.41% (VSS), both levels added
-worst EM, per layer and via                 Metal1 66% of the limit, every other layer and via 40% or less
-==========================================  ==========================================================
+==============================  ==============================================  ============================
+At 1.25 x peak power            Value                                           Run
+==============================  ==============================================  ============================
+power                           342 mW (273.9 mW at peak)                       release 1.2 top run
+current per rail at 1.2 V       285 mA (228.2 mA at peak)                       same
+VDD taps, west to east          37.4, 41.3, 54.1, 51.6, 43.6 and 57.3 mA        same
+VSS taps, west to east          57.7, 45.5, 50.9, 54.7, 41.0 and 35.4 mA        same
+static IR drop, partition       0.075% (VDD) and 0.061% (VSS)                   release 1.2 partition run
+static IR drop, top             0.39% (VDD) and 0.34% (VSS)                     release 1.2 top run
+static IR drop, both added      0.46% (VDD) and 0.40% (VSS), limit 2%           the two above
+EM in the partition, worst      Metal1 23%, Metal4 3%, every other layer and    release 1.2 partition run,
+                                via 2% or less                                  EM check
+EM at the top, worst            Metal1 61% (VDD, one segment over the 60% bar,  release 1.2 top run, EM check
+                                open) and 55% (VSS), TopVia2 24%, Metal5 17%,
+                                Metal4 15%, TopMetal2 9%, TopVia1 7%, every
+                                other layer and via 6% or less
+==============================  ==============================================  ============================
+
+The top's Metal1 figure is open. The worst segment is not a rail but a short Metal1 segment that the IR
+solver draws from the supply-pin finger of a cell (``_7328_``, a MUX2 at x = 3,796 um, y = 552 um) to the
+rail beside a decap cell, and the EM check judges it at the finger's width. The decap cells' pin fingers
+give the solver more such nodes, and in release 1.1, with plain filler, the worst was 37%. Read with the
+same script but only on the rails, straps and vias, the worst at the top is 38% (VDD) and 48% (VSS); that
+reading is not a check.
 
 The hand-off's ``ir_em.txt`` of each level gives every layer and via with its limit, and the taps' positions.
 The block holds its static IR drop within 2% per rail at 1.25 times peak power, counted from the taps, so the
-chip's own drop up to the taps must be budgeted on top of it. The power figure counts the partitions at the
-52.7 mW of their own sign-off run.
+chip's own drop up to the taps must be budgeted on top of it.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -235,11 +259,12 @@ Spare cells
 
 Both levels carry clusters of spare cells for a later metal-only change: 20 clusters in each partition and
 23 at the top, each with two scan flip-flops (clocked and reset), a MUX2, two delay cells, an XOR2, an AND2,
-an OR2, a buffer, two NAND2, two NOR2 and two inverters, with every input tied low. The specification,
-section ECO readiness, gives the plan. ``spares.txt`` in each level's hand-off folder lists every spare cell
-with its master, place and orientation, and says whether it is free or used. A free spare flip-flop is on
-no scan chain and a change that takes one splices it into a chain, so the chain lengths below stay as
-listed until such a change.
+an OR2, a buffer, two NAND2, two NOR2 and two inverters, with every input tied low. With their tie cells and
+clock and reset clones that is 402 cells in each partition and 450 at the top (the stage's logs of
+``make part-spares`` and ``make top-spares``). The specification, section ECO readiness, gives the plan.
+``spares.txt`` in each level's hand-off folder lists every spare cell with its master, place and
+orientation, and says whether it is free or used. A free spare flip-flop is on no scan chain and a change
+that takes one splices it into a chain, so the chain lengths below stay as listed until such a change.
 
 Operation
 ---------
@@ -315,7 +340,8 @@ A run goes as follows.
 2. Raise ``mbist_en`` and hold it. No new row starts. A row before its last sweep is ended with its current
    period and dropped, and a row in its last sweep finishes and sends its packet.
 3. Once the sequencer is stopped and the sink has taken the last beat, the collars take the macros and the
-   march runs. ``mbist_done`` rises about 2,590 ``clk`` cycles (18.5 us) after that.
+   march runs. ``mbist_done`` rises about 2,590 ``clk`` cycles (18.5 us) after that, 2,592 in the
+   project's BIST check on release 1.2's netlists of both levels.
 4. Read ``mbist_fail``, and over the ring ``MBIST_FAIL0`` and ``MBIST_FAIL1`` for the failing macros.
 5. Lower ``mbist_en``. The outputs return to 0 within five cycles, and BIST is no longer active after about
    14 cycles.
@@ -344,7 +370,7 @@ Scan
 Scan is full. The macros are not on the chains, since BIST tests them. Each level has eight chains, stitched
 by location after placement, and the top's ports carry all 40. ``scan_in[k]`` to ``scan_out[k]`` is chain k of
 the top for k = 0 to 7, and chain k-8-8p of partition p for k = 8+8p to 15+8p. The chains shift at 20 MHz,
-and the longest has 290 flip-flops, so 290 shift cycles (14.5 us) load every chain.
+and the longest has 296 flip-flops, so 296 shift cycles (14.8 us) load every chain.
 
 Each level's ``ring_clk`` flip-flops lead its chain 0, which then passes to ``clk`` flip-flops through one
 lockup latch (sg13g2_dllrq_1, transparent while ``ring_clk`` is low). So chains 0, 8, 16, 24 and 32 each hold
@@ -353,11 +379,13 @@ one lockup latch, which adds no shift cycle, and every chain ends on a ``clk`` f
 ==========================  =========================================  ===================
 Chains                      Flip-flops on chains 0 to 7                 Scan flip-flops
 ==========================  =========================================  ===================
-top (chains 0 to 7)         289, 290, 290, 290, 289, 290, 290, 290      2,318
-each partition (8+8p on)    179, 179, 180, 179, 179, 180, 179, 180      1,435
+top (chains 0 to 7)         289, 290, 296, 290, 289, 290, 290, 290      2,324
+each partition (8+8p on)    179, 179, 180, 182, 178, 180, 179, 180      1,437
 ==========================  =========================================  ===================
 
-The lengths are those that the project's scan shift check measured through every chain of both final layouts.
+The lengths are those that the project's scan shift check measured through every chain of release 1.2's
+layouts of both levels, the same as release 1.1's. The free spare flip-flops (40 in each partition and 46 at
+the top) are not counted.
 
 Capture
 ~~~~~~~
@@ -405,19 +433,18 @@ A capture cycle that pulses both clocks is not timed, and may capture wrong data
 between them. At the top, the partitions are timed through their timing views, which are written in func
 mode. What ``test_mode`` changes inside a partition is covered by the partition's own capture timing.
 
-The capture mode was first timed by sign-off's timing and crossings checks on the release 1.0 layouts of
-both levels (the table below), and every path met. Its worst hold is the same path as in func at both
-levels, and its worst removal is on a reset synchronizer's own flip-flop. Release 1.1's sign-off runs
-include the mode at both levels and pass it, with the worst hold at the fast corner +0.045 ns in the
-partition and +0.115 ns at the top, the same paths as in func.
+The capture mode has been timed by sign-off's timing and crossings checks since the release 1.0 layouts.
+The release 1.2 sign-off runs time it at both levels (the table below), and every path meets. Its worst
+hold is the same path as in func at both levels, and its worst removal is on a reset synchronizer's own
+flip-flop.
 
 ==========  ======  ================  ===============  ===================  ==================
 Level       Corner  Setup slack (ns)  Hold slack (ns)  Recovery slack (ns)  Removal slack (ns)
 ==========  ======  ================  ===============  ===================  ==================
-partition   slow    16.488            0.089            35.54                0.314
-partition   fast    19.575            0.032            36.74                0.073
-top         slow    21.286            0.195            34.82                0.979
-top         fast    23.106            0.050            39.35                0.360
+partition   slow    16.490            0.139            35.02                0.328
+partition   fast    19.576            0.045            36.74                0.080
+top         slow    21.266            0.352            34.73                0.982
+top         fast    23.105            0.116            39.31                0.359
 ==========  ======  ================  ===============  ===================  ==================
 
 Hand-off views
@@ -436,7 +463,8 @@ in ``cdec_part/`` where it applies)
 ========================================  ==========================================================
 ``cdec_top.gds``                          full layout, partitions and macros merged
 ``cdec_top.lef``                          the block that the chip places: signal pins, the 12 supply
-                                          taps on TopMetal2, obstructions over the whole block
+                                          taps on TopMetal2, obstructions over all of it but a 6.4 um
+                                          strip along the east edge
 ``cdec_top_slow.lib``, ``_typ.lib``,      timing model per corner, each written in a session of its
 ``_fast.lib``                             own (func mode, no derate, clock insertion as tree arcs)
 ``cdec_top.v``                            final netlist without physical cells, instantiating
@@ -445,7 +473,7 @@ in ``cdec_part/`` where it applies)
 ``cdec_top_slow.spef``, ``_typ``,         parasitics per corner
 ``_fast``
 ``cdec_top_func.sdc``, ``_mbist``,        constraints of each mode, resolved from the project's SDC
-``_shift``
+``_shift``, ``_capture``
 ``ir_em.txt``                             IR drop per rail and EM on every layer and via at 1.25 times
                                           peak power, with the taps' currents
 ``column_array.pins``, ``readout.pins``   pin orders of the south and north edges
@@ -493,8 +521,10 @@ position, width and layer equals the pin rectangle of ``cdec_top.lef``, which th
 Open items
 ----------
 
-Release 1.1 is signed off at both levels with its ECO declared, and the project's own checks pass on both
-final layouts (run record Release 1.1). What remains open:
+Release 1.2 adds spare cells and decap to release 1.1's layouts of both levels by an ECO, which each level's
+sign-off configuration declares against release 1.1's final database (run record Spare cells and decap on
+the release 1.1 layouts). It is signed off at both levels, and the project's own checks pass on both final
+layouts but one (run record Release 1.2). What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -503,11 +533,16 @@ final layouts (run record Release 1.1). What remains open:
    * - Item
      - Figure
      - From
+   * - EM at the top
+     - One Metal1 segment of 485,268 reads 61% of the LEF's DC limit against the 60% bar: the solver's
+       segment from a cell's supply-pin finger to the rail beside a decap cell (section Power). The rails,
+       straps and vias alone stay at 48% or less.
+     - release 1.2 top run, EM check
    * - Hold margin at the fast corner
-     - The worst hold slack at the fast corner is +0.045 ns in the partition and +0.115 ns at the top.
-       The ECO now repairs hold from the parasitics extracted after its own clock and trunk routing, so
-       these are the margins that it set, not what a later extraction left.
-     - release 1.1 sign-off runs
+     - The worst hold slack at the fast corner is +0.045 ns in the partition and +0.116 ns at the top.
+       The spares stage repairs no timing, so these are the margins that release 1.1's ECO set, as the
+       spares stage's routing and a new extraction left them.
+     - release 1.2 sign-off runs
    * - Scan capture
      - A capture cycle that pulses both clocks is not timed. Scan also writes the macros, so the
        coefficients must be loaded again after a scan test.

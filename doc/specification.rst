@@ -657,6 +657,20 @@ If the six taps share 310 mA evenly, each carries 52 mA, which needs at least 5.
 TopVia2 cuts. A partition's 64 mA per rail at 1.25 times peak needs at least 7.1 um of TopMetal1 and
 eleven TopVia2 cuts. The IR widths above are well beyond these, so IR sets the grid and EM is a check.
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the free rows of both levels hold the kit's decap cells instead of plain filler, so the
+peak load of a last sweep draws on local charge as well as on the grid. Every free gap of four sites or
+more takes one (``sg13g2_decap_8`` where seven sites fit, else ``sg13g2_decap_4``), and only gaps of one to
+three sites get plain filler. The gain lanes, the macros' pin edges and the clock buffers therefore get
+decap wherever a gap beside them allows it, as does the rest of the rows. The decap's Metal1 supply fingers
+reach into the cell, so the cells go in before the detailed route that follows, and the router works
+around them. Placed after routing they could meet Metal1 that the router had drawn in the free sites. A
+partition gets about 496 pF and the top's own rows about 2.9 nF at the typical corner, from the cells'
+transistors simulated with the kit's models. The integration notes give the figures per corner and the
+leakage.
+
 Timing budgets
 --------------
 

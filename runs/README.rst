@@ -44,6 +44,8 @@ release 1.0 top        sign-off     +0.302      0             +0.050     0      
 release 1.1 part ECO   sign-off     +0.747      0             +0.045     0            0         51.5%        release_1_1.rst
 release 1.1 top ECO    sign-off     +0.306      0             +0.115     0            0         .            release_1_1.rst
 part, spares, decap    sign-off     +0.757      0             +0.045     0            0         52.8%        spares_decap.rst
+release 1.2 part       sign-off     +0.757      0             +0.045     0            0         52.8%        release_1_2.rst
+release 1.2 top        sign-off     +0.302      0             +0.116     0            0         .            release_1_2.rst
 drill, metal-only      sign-off     +0.758      0             +0.029     0            0         52.7%        drill_metal_eco.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 

@@ -2,19 +2,19 @@ name,figure,value
 cdec_part,bench_peak_from_ns,1.79072e+06
 cdec_part,bench_peak_to_ns,1.79261e+06
 cdec_part,bench_row_cycles,66560
-cdec_part,cell_area_um2,243832
+cdec_part,cell_area_um2,250057
 cdec_part,core_area_um2,852650
 cdec_part,die_area_um2,881572
-cdec_part,excepted_endpoints,2268
+cdec_part,excepted_endpoints,2428
 cdec_part,exceptions,24
-cdec_part,hold_slack_ns,0.045079
+cdec_part,hold_slack_ns,0.044652
 cdec_part,max_delays_ns,57.1428
 cdec_part,period_ns,7.1428
-cdec_part,power_mw,52.7409
-cdec_part,setup_slack_ns,0.746575
+cdec_part,power_mw,53.216
+cdec_part,setup_slack_ns,0.757253
 cdec_part,synth_cells,14893
-cdec_part,timed_endpoints,15768
-cdec_part,wire_length_um,780266
+cdec_part,timed_endpoints,15928
+cdec_part,wire_length_um,794126
 cdec_part_drill,bench_peak_from_ns,1.79072e+06
 cdec_part_drill,bench_peak_to_ns,1.79261e+06
 cdec_part_drill,bench_row_cycles,66560
@@ -34,16 +34,16 @@ cdec_part_drill,wire_length_um,794955
 cdec_top,bench_peak_from_ns,1.79072e+06
 cdec_top,bench_peak_to_ns,1.79261e+06
 cdec_top,bench_row_cycles,66560
-cdec_top,cell_area_um2,274631
+cdec_top,cell_area_um2,281620
 cdec_top,core_area_um2,5.46387e+06
 cdec_top,die_area_um2,5.53131e+06
-cdec_top,excepted_endpoints,4902
+cdec_top,excepted_endpoints,5086
 cdec_top,exceptions,24
-cdec_top,hold_slack_ns,0.114991
+cdec_top,hold_slack_ns,0.116
 cdec_top,max_delays_ns,57.1428
 cdec_top,period_ns,7.1428
-cdec_top,power_mw,271.455
-cdec_top,setup_slack_ns,0.305779
+cdec_top,power_mw,273.899
+cdec_top,setup_slack_ns,0.301814
 cdec_top,synth_cells,6572
-cdec_top,timed_endpoints,26642
-cdec_top,wire_length_um,1.85775e+06
+cdec_top,timed_endpoints,26826
+cdec_top,wire_length_um,1.86668e+06

@@ -115,6 +115,13 @@ leakage                                    4.1 uW                15.3 uW
 cells added, removed, resized, moved       .                     402, 0, 0, 0
 =========================================  ====================  ====================
 
-The leakage rises by the decap's own, 11.1 uW at the power check's typical corner, as the cells'
-Liberty gives it. Power rises by 0.48 mW, 0.21 mW of it in the clock network, which now also drives the
+The leakage rises by 11.1 uW at the power check's typical corner, 11.04 uW of it the decap's own as
+the cells' Liberty gives it and the rest the spare cells'. Power rises by 0.48 mW, 0.21 mW of it in the clock network, which now also drives the
 spare flip-flops and their clock clones.
+
+The working-tree sign-off of the top found no passing run of the partition where it looks for one (the
+partition's run had gone to a folder of its own), so it checked inside the partitions and counted their
+power as 0 mW. Its timing, equivalence, routing and frozen figures equal the release run's, and its six
+extra DRC decks, which ran for one to two and a half hours each, found nothing. Its power, IR, EM and main
+DRC figures are not used; the release run gives them (run record Release 1.2), and there the top's EM check
+fails on one segment at 61% of the LEF's DC limit, which is listed as open.
