@@ -217,9 +217,10 @@ EM at the top, worst            Metal1 61% (VDD, one segment over the 60% bar,  
 The top's Metal1 figure is open. The worst segment is not a rail but a short Metal1 segment that the IR
 solver draws from the supply-pin finger of a cell (``_7328_``, a MUX2 at x = 3,796 um, y = 552 um) to the
 rail beside a decap cell, and the EM check judges it at the finger's width. The decap cells' pin fingers
-give the solver more such nodes, and in release 1.1, with plain filler, the worst was 37%. Read with the
-same script but only on the rails, straps and vias, the worst at the top is 38% (VDD) and 48% (VSS); that
-reading is not a check.
+give the solver more such nodes. In release 1.1, with plain filler, the worst was 37%, and the same check
+on release 1.2's top with its decap replaced by plain filler reads 37% again. Read with the same script but
+only on the rails, straps and vias, the worst at the top is 38% (VDD) and 48% (VSS). Neither reading is a
+check (run record Release 1.2).
 
 The hand-off's ``ir_em.txt`` of each level gives every layer and via with its limit, and the taps' positions.
 The block holds its static IR drop within 2% per rail at 1.25 times peak power, counted from the taps, so the

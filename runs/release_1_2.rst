@@ -54,8 +54,14 @@ cell there draws, and the check gives the segment the finger's 0.2 um width. In 
 had plain filler below, the solver's VDD grid held 117,146 Metal1 segments (now 485,268, the decap cells'
 fingers adding nodes), and the worst was 37%.
 
-The same script, run once by hand with the cells' pin shapes left out so that only the rails, straps and
-vias count, reads 38% (VDD) and 48% (VSS) on Metal1. That reading is not a check and does not replace one.
+Two one-off readings, not checks, point at the decap cells' pin shapes rather than the grid. The same
+script, run by hand with the cells' pin shapes left out so that only the rails, straps and vias count,
+reads 38% (VDD) and 48% (VSS) on Metal1. And with every decap cell of the release's top database replaced
+by plain filler of the same width, sign-off's own VDD solver script (same powers, sources and resistances)
+and the unchanged ``check-em`` read 37% on Metal1 at (5877.07, 672.84), release 1.1's worst segment, with
+253,826 segments instead of 626,985 and an IR drop of 0.32% instead of 0.31%. Where a cell's pin finger
+overlaps the rail shape of a decap cell in the next row, the solver joins the two shapes' nodes, and the
+join then carries rail current at the finger's width, while the metal there is one continuous rail.
 The failure stands as the row ``check-em`` in ``signoff/pending``, and release 1.2's layouts are not
 changed for it. A fix would have to show whether the solver's lumping is physical, and either move decap
 away from such nodes or teach the check the pin geometry; neither was done in this release.

@@ -44,8 +44,9 @@ at both levels (run record Release 1.2). The figures below come from that run.
   ended on `FAIL signoff: signoff-physical`.
 - **Open**: `check-em` fails at the top on one segment of 485,268: 61% of the LEF's DC limit against the
   60% allowance, on a short Metal1 segment that the IR solver draws from a cell's supply-pin finger to the
-  rail beside a decap cell (release 1.1: 37%). On the rails, straps and vias alone the worst is 48%
-  (`signoff/pending`, run record Release 1.2). A capture cycle that pulses both clocks is not timed. At
+  rail beside a decap cell (release 1.1: 37%). With the decap replaced by plain filler the same check reads
+  37%, and on the rails, straps and vias alone the worst is 48% (`signoff/pending`, run record Release
+  1.2). A capture cycle that pulses both clocks is not timed. At
   N = 2 the sink may stall only 242 cycles a row, since the header waits for the row's end. The tree
   builder does not take the partitions' insertion delay with the H-trees in place. Mutant survivors are
   listed in the verification plan.
