@@ -439,8 +439,10 @@ named in the README, and "placed" means the check ran on a placed database, not 
    * - EM
      - ``check-em``
      - Every strap, via and rail under 60% of the technology LEF's DC density at 1.25 times peak power,
-       from the currents that sign-off's ir check writes. Each worst figure is given as a share of the
-       LEF's DC limit.
+       from the currents that sign-off's ir check writes. A Metal1 segment on a row rail, or from a rail
+       into a supply-pin shape that touches it, is rail current: the currents of the rail's segments that
+       span its middle are added and judged at the rail's width (run record EM check: rail current through
+       pin fingers). Each worst figure is given as a share of the LEF's DC limit.
      - passes on every layer and via of both levels (release 1.1): top Metal1 37% of the LEF's DC limit,
        TopVia2 24%; partition Metal1 23%
    * - IR sum

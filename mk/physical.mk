@@ -145,7 +145,9 @@ check-em:
 	exit $$failed
 
 # The sample currents load every layer to 90% of its limit, and one layer to 110%. The stray case adds the
-# VDD sample's Metal1 wire and Via1 rows to VSS, where they lie on no shape of the net.
+# VDD sample's Metal1 wire and Via1 rows to VSS, where they lie on no shape of the net. The join cases put
+# rail current into a cell's pin finger, alone at 110% of the rail's limit, and at 60% and 45% beside a rail
+# segment that carries as much.
 check-em-fault:
 	mkdir -p $(PHYS_OUT)/faults/em/part_stray
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/part
@@ -155,6 +157,9 @@ check-em-fault:
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_over --over TopMetal1
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top_over --over TopVia2
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over --join 1.1
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel --join 0.6 --parallel
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_within --join 0.45 --parallel
 	sed 's/DCCURRENTDENSITY AVERAGE 16 ;/DCCURRENTDENSITY AVERAGE 20 ;/' $(TECH_LEF) > $(PHYS_OUT)/faults/em/tech.lef
 	$(EXPECT) em-part pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part $(TECH_LEF) --level cdec_part
 	$(EXPECT) em-top pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top $(TECH_LEF) --level cdec_top
@@ -164,6 +169,12 @@ check-em-fault:
 	  $(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top_over $(TECH_LEF) --level cdec_top
 	$(EXPECT) em-part-stray fail "VSS segments: [0-9]+ rows, 2 not on" -- \
 	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_stray $(TECH_LEF) --level cdec_part
+	$(EXPECT) em-join-within pass "" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_within $(TECH_LEF) --level cdec_part
+	$(EXPECT) em-join-over fail "VDD Metal1: worst 0.66 mA/um" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over $(TECH_LEF) --level cdec_part
+	$(EXPECT) em-join-parallel fail "VDD Metal1: worst 0.72 mA/um" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel $(TECH_LEF) --level cdec_part
 	$(EXPECT) em-lef fail "lef TopMetal2" -- \
 	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part $(PHYS_OUT)/faults/em/tech.lef --level cdec_part
 

@@ -1,5 +1,6 @@
 # Run as: openroad -python checks/physical/em.py ODB IR_DIR TECH_LEF [--nets VDD VSS] [--scale 1.25] [--share 0.6]
 import argparse
+import bisect
 import csv
 import math
 import os
@@ -90,6 +91,7 @@ class Shapes:
     def __init__(self, net):
         self.wires = defaultdict(list)
         self.vias = defaultdict(list)
+        self.rails = defaultdict(list)
         self.via_count = 0
         for swire in net.getSWires():
             for box in swire.getWires():
@@ -112,6 +114,9 @@ class Shapes:
                                           (shape.xMin() + x, shape.yMin() + y, shape.xMax() + x, shape.yMax() + y))
                 else:
                     self.add_wire(box.getTechLayer().getName(), corners)
+                    if str(box.getWireShapeType()) == "FOLLOWPIN":
+                        for key in tiles(corners):
+                            self.rails[box.getTechLayer().getName(), key].append(corners)
         for port in net.getBTerms():
             for pin in port.getBPins():
                 for box in pin.getBoxes():
@@ -153,6 +158,22 @@ class Shapes:
         joined = [min(narrow_side(first), narrow_side(second)) for first in at_start for second in at_end
                   if touching(first, second)]
         return max(joined) if joined else None
+
+    def rail(self, layer, point):
+        """Row rail (a follow-pin wire of the net) that holds the point, or None."""
+        key = next(tiles(point + point))
+        held = [box for box in self.rails.get((layer, key), []) if inside(point, box)]
+        return held[0] if held else None
+
+    def rail_join(self, layer, start, end):
+        """The rail of a segment that lies on one row rail, or joins a rail to a pin shape touching it."""
+        first, second = self.rail(layer, start), self.rail(layer, end)
+        if first is not None and first == second:
+            return first
+        if (first is None) == (second is None):
+            return None
+        rail, other = (first, end) if first is not None else (second, start)
+        return rail if any(touching(box, rail) for box in self.holding(layer, other)) else None
 
     def via(self, cut, start, end):
         """Via of the cut between the two nodes, preferring one that holds a node, or None."""
@@ -203,6 +224,7 @@ def judge_net(name):
         counted = defaultdict(int)
         lost = []
         rows = 0
+        bands = defaultdict(list)
         for number, row in enumerate(reader, start=2):
             if not row:
                 continue
@@ -219,6 +241,10 @@ def judge_net(name):
                 return
             rows += 1
             if lower == upper:
+                rail = shapes.rail_join(lower, start, end)
+                if rail is not None:
+                    bands[lower, rail].append((min(start[0], end[0]), max(start[0], end[0]), milliamperes, start))
+                    continue
                 width = shapes.width(lower, start, end)
                 if width is None:
                     lost.append(f"{lower} ({x0}, {y0})-({x1}, {y1})")
@@ -233,6 +259,9 @@ def judge_net(name):
                     continue
                 # A via array can be split into several parallel segments, so its current is summed first.
                 entry[3] += milliamperes
+        for (layer, rail), segments in bands.items():
+            for judged in rail_current(layer, rail, segments):
+                record(judged, worst, over, counted)
         seen = set()
         for entries in shapes.vias.values():
             for cut, corners, cuts, total, serial in entries:
@@ -255,6 +284,37 @@ def judge_net(name):
              f"worst {value:.4g} {unit} ({value / lef_limits[layer]:.0%} of the LEF's DC limit {lef_limits[layer]:.3g}) "
              f"at ({point[0] / microns:.2f}, {point[1] / microns:.2f}), "
              f"{over[layer]} of {counted[layer]} over")
+
+
+def rail_current(layer, rail, segments):
+    """Each segment of one rail's band, judged by all the current that crosses the rail where it lies.
+
+    The solver slices a rail and the supply-pin shapes that touch it into strips, puts a node at each strip's
+    centre, and joins all pin shapes of one cell through an ideal terminal node. So rail current can leave the
+    rail through a pin finger and come back through another pin of the same cell, and a segment from the rail
+    into a finger then carries rail current, which in the metal stays in the rail. Every segment that lies on
+    the rail or joins it to a touching pin shape is therefore counted as rail current: at the segment's
+    middle, the currents of all such segments that span that point are added (parallel paths add), and the sum
+    is judged at the rail's width."""
+    width = narrow_side(rail) / microns
+    spans = [(low, high, current) for low, high, current, _ in segments if high > low]
+    starts = sorted((low, current) for low, high, current in spans)
+    ends = sorted((high, current) for low, high, current in spans)
+    start_keys = [low for low, _ in starts]
+    end_keys = [high for high, _ in ends]
+    start_sums = [0.0]
+    for _, current in starts:
+        start_sums.append(start_sums[-1] + current)
+    end_sums = [0.0]
+    for _, current in ends:
+        end_sums.append(end_sums[-1] + current)
+    for low, high, current, point in segments:
+        middle = (low + high) / 2
+        # Spans that hold the middle strictly: begun before it and not ended at or before it
+        crossing = start_sums[bisect.bisect_left(start_keys, middle)] - end_sums[bisect.bisect_right(end_keys, middle)]
+        if high == low:
+            crossing += current
+        yield layer, crossing / width, "mA/um", point
 
 
 def record(judged, worst, over, counted):

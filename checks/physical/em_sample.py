@@ -18,6 +18,11 @@ parser.add_argument("out")
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--load", type=float, default=0.9, help="share of the limit on every segment")
 parser.add_argument("--over", default="", help="layer loaded to 110% of its limit")
+parser.add_argument("--join", type=float, default=0.0,
+                    help="add a Metal1 segment from a row rail into a touching cell pin finger, at this share of the "
+                         "limit at the rail's width")
+parser.add_argument("--parallel", action="store_true",
+                    help="with --join, add a rail segment at the same current that spans the join's middle")
 args = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -30,6 +35,27 @@ os.makedirs(args.out, exist_ok=True)
 def amperes(layer, size):
     share = 1.1 if layer == args.over else args.load
     return share * LIMITS[layer] * size / SCALE / 1e3
+
+
+def rail_and_finger(net):
+    """A follow-pin rail of the net, and a supply-pin shape of a cell that touches it and reaches beyond it."""
+    rails = [box for swire in net.getSWires() for box in swire.getWires()
+             if not box.isVia() and str(box.getWireShapeType()) == "FOLLOWPIN"]
+    for term in net.getITerms():
+        transform = term.getInst().getTransform()
+        for pin in term.getMTerm().getMPins():
+            for geometry in pin.getGeometry():
+                if geometry.getTechLayer() is None or geometry.getTechLayer().getName() != "Metal1":
+                    continue
+                low, high = odb.Point(geometry.xMin(), geometry.yMin()), odb.Point(geometry.xMax(), geometry.yMax())
+                transform.apply(low)
+                transform.apply(high)
+                box = (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
+                for rail in rails:
+                    if (rail.xMin() < box[0] and box[2] < rail.xMax() and box[1] <= rail.yMax() and rail.yMin() <= box[3]
+                            and (box[3] > rail.yMax() + microns or box[1] < rail.yMin() - microns)):
+                        return rail, box
+    raise SystemExit(f"em_sample: no cell pin finger on a rail of {net.getName()}")
 
 
 for name in args.nets:
@@ -63,4 +89,14 @@ for name in args.nets:
             y = (box.yMin() + box.yMax()) / 2 / microns
             writer.writerow([layer.getLowerLayer().getName(), f"{x:.3f}", f"{y:.3f}",
                              layer.getUpperLayer().getName(), f"{x:.3f}", f"{y:.3f}", f"{amperes(cut, count):.6e}"])
+        if args.join:
+            rail, finger = rail_and_finger(block.findNet(name))
+            y = (rail.yMin() + rail.yMax()) / 2 / microns
+            x = (finger[0] + finger[2]) / 2 / microns
+            outside = finger[3] if finger[3] > rail.yMax() else finger[1]
+            y_finger = (outside + (rail.yMax() if outside > rail.yMax() else rail.yMin())) / 2 / microns
+            current = args.join * LIMITS["Metal1"] * rail.getDY() / microns / SCALE / 1e3
+            writer.writerow(["Metal1", f"{x + 0.1:.3f}", f"{y:.3f}", "Metal1", f"{x:.3f}", f"{y_finger:.3f}", f"{current:.6e}"])
+            if args.parallel:
+                writer.writerow(["Metal1", f"{x - 1.0:.3f}", f"{y:.3f}", "Metal1", f"{x + 1.0:.3f}", f"{y:.3f}", f"{current:.6e}"])
     print(f"{name}: {len(wires)} wire layers, {len(vias)} via layers" + (f", {args.over} over its limit" if args.over else ""))
