@@ -10,7 +10,7 @@ interface specification.
 
 The figures below are release 1.2's, whose layouts are release 1.1's with spare cells and decap added by an
 ECO at both levels (run record Spare cells and decap on the release 1.1 layouts). Each figure names the run
-that gave it. They come from the release 1.2 run (the fresh-clone ``make signoff`` of commit 7231365): its
+that gave it. They come from the release 1.2 run (the fresh-clone ``make signoff`` of commit 7f31628): its
 sign-off runs of the partition and the top and the project's own checks on the same layouts.
 
 Outline and pins
@@ -206,21 +206,17 @@ VSS taps, west to east          57.7, 45.5, 50.9, 54.7, 41.0 and 35.4 mA        
 static IR drop, partition       0.075% (VDD) and 0.061% (VSS)                   release 1.2 partition run
 static IR drop, top             0.39% (VDD) and 0.34% (VSS)                     release 1.2 top run
 static IR drop, both added      0.46% (VDD) and 0.40% (VSS), limit 2%           the two above
-EM in the partition, worst      Metal1 23%, Metal4 3%, every other layer and    release 1.2 partition run,
-                                via 2% or less                                  EM check
-EM at the top, worst            Metal1 61% (VDD, one segment over the 60% bar,  release 1.2 top run, EM check
-                                open) and 55% (VSS), TopVia2 24%, Metal5 17%,
-                                Metal4 15%, TopMetal2 9%, TopVia1 7%, every
-                                other layer and via 6% or less
+EM in the partition, worst      Metal1 16% (VSS) and 15% (VDD), Metal4 3%,      release 1.2 partition run,
+                                every other layer and via 2% or less            EM check
+EM at the top, worst            Metal1 52% (VSS) and 41% (VDD), TopVia2 24%,    release 1.2 top run, EM check
+                                Metal5 17%, Metal4 15%, TopMetal2 9%, TopVia1
+                                7%, every other layer and via 6% or less
 ==============================  ==============================================  ============================
 
-The top's Metal1 figure is open. The worst segment is not a rail but a short Metal1 segment that the IR
-solver draws from the supply-pin finger of a cell (``_7328_``, a MUX2 at x = 3,796 um, y = 552 um) to the
-rail beside a decap cell, and the EM check judges it at the finger's width. The decap cells' pin fingers
-give the solver more such nodes. In release 1.1, with plain filler, the worst was 37%, and the same check
-on release 1.2's top with its decap replaced by plain filler reads 37% again. Read with the same script but
-only on the rails, straps and vias, the worst at the top is 38% (VDD) and 48% (VSS). Neither reading is a
-check (run record Release 1.2).
+On Metal1 the EM check takes the current of a row rail where the IR solver splits it between the rail and
+the supply-pin fingers of the cells along it: the parallel paths are added and judged at the rail's width
+(run record EM check: rail current through pin fingers). Judged one segment at a time at a finger's width,
+as in the first release 1.2 run of commit 7231365, the top read 61% on one finger beside a decap cell.
 
 The hand-off's ``ir_em.txt`` of each level gives every layer and via with its limit, and the taps' positions.
 The block holds its static IR drop within 2% per rail at 1.25 times peak power, counted from the taps, so the
@@ -525,7 +521,7 @@ Open items
 Release 1.2 adds spare cells and decap to release 1.1's layouts of both levels by an ECO, which each level's
 sign-off configuration declares against release 1.1's final database (run record Spare cells and decap on
 the release 1.1 layouts). It is signed off at both levels, and the project's own checks pass on both final
-layouts but one (run record Release 1.2). What remains open:
+layouts (run record Release 1.2). What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -534,11 +530,6 @@ layouts but one (run record Release 1.2). What remains open:
    * - Item
      - Figure
      - From
-   * - EM at the top
-     - One Metal1 segment of 485,268 reads 61% of the LEF's DC limit against the 60% bar: the solver's
-       segment from a cell's supply-pin finger to the rail beside a decap cell (section Power). The rails,
-       straps and vias alone stay at 48% or less.
-     - release 1.2 top run, EM check
    * - Hold margin at the fast corner
      - The worst hold slack at the fast corner is +0.045 ns in the partition and +0.116 ns at the top.
        The spares stage repairs no timing, so these are the margins that release 1.1's ECO set, as the

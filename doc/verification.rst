@@ -443,12 +443,12 @@ named in the README, and "placed" means the check ran on a placed database, not 
        into a supply-pin shape that touches it, is rail current: the currents of the rail's segments that
        span its middle are added and judged at the rail's width (run record EM check: rail current through
        pin fingers). Each worst figure is given as a share of the LEF's DC limit.
-     - passes on every layer and via of both levels (release 1.1): top Metal1 37% of the LEF's DC limit,
-       TopVia2 24%; partition Metal1 23%
+     - passes on every layer and via of both levels (release 1.2): top Metal1 52% of the LEF's DC limit
+       (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16%
    * - IR sum
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.
-     - passes: 0.46% on VDD and 0.41% on VSS over both levels (release 1.1)
+     - passes: 0.46% on VDD and 0.40% on VSS over both levels (release 1.2)
    * - flat timing
      - ``check-flat-timing``
      - Both levels' final netlists linked flat in OpenSTA with the top's parasitics and the partition's read

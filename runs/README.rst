@@ -49,6 +49,8 @@ release 1.2 top        sign-off     +0.302      0             +0.116     0      
 drill, metal-only      sign-off     +0.758      0             +0.029     0            0         52.7%        drill_metal_eco.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 
-The run record Top gate-level simulation from random start 2 traces one failing
-start and has no stage row, nor do the records Functional ECO for the late column interface error (its
-development runs) and Late column interface errors on release 1.0 and 1.1 (bench runs).
+The run record Top gate-level simulation from random start 2 traces one failing start and has no stage row,
+nor do the records Functional ECO for the late column interface error (its development runs) and Late column
+interface errors on release 1.0 and 1.1 (bench runs). The record EM check: rail current through pin fingers
+judges the currents of release 1.2's first run again and has no stage row either. The rows release 1.2 part
+and top are the run of commit 7f31628; the first run, of commit 7231365, gave the same figures.

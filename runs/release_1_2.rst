@@ -1,18 +1,22 @@
 Release 1.2
 ===========
 
-Commit 7231365 was cloned afresh into an empty folder with an empty build folder and an empty home, and
+Commit 7f31628 was cloned afresh into an empty folder with an empty build folder and an empty home, and
 built and signed off there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a
-sign-off run. Release 1.2 is that commit. The commits after it add this run's records, the documents, the
-README and the pending row below.
+sign-off run. Release 1.2 is that commit. The commits after it add this run's records, the documents and
+the README.
+
+A first release run, of commit 7231365, passed sign-off at both levels but failed the project's EM check at
+the top (below). Commit 7f31628 changes only that check, its test and the documents, so its flow builds
+the same layouts: both levels' final DEF files of the two runs are equal line for line, and every sign-off
+figure is the same.
 
 make signoff
 ------------
 
-``make signoff`` ran from 08:31:18 to 10:37:16, 2 hours 6 minutes. It rebuilt release 1.0 and carried
+``make signoff`` ran from 11:38:21 to 13:45:40, 2 hours 7 minutes. It rebuilt release 1.0 and carried
 release 1.1's ECO into both levels as before, then ran the spares stage on both (run record Spare cells and
-decap on the release 1.1 layouts). The final DEF of each level has the same checksum as that of the
-working-tree run of the same stage, so every figure of that record holds for the release::
+decap on the release 1.1 layouts)::
 
    signoff: signoff-part, beside signoff-top-build
    SIGNOFF PASS cdec_part: 32 passed; not applicable: levels, record
@@ -20,51 +24,52 @@ working-tree run of the same stage, so every figure of that record holds for the
    SIGNOFF PASS cdec_top: 32 passed; not applicable: rebuilt, record
    signoff: signoff-checks
    signoff: signoff-physical
-   FAIL em cdec_top VDD Metal1: worst 0.6105 mA/um (61% of the LEF's DC limit 1) at (3800.01, 552.62), 1 of 485268 over
-   FAIL physical checks: em
+   PASS em cdec_top VDD Metal1: worst 0.4097 mA/um (41% of the LEF's DC limit 1) at (4702.74, 672.17), 0 of 485268 over
+   PASS em cdec_top VSS Metal1: worst 0.5226 mA/um (52% of the LEF's DC limit 1) at (730.27, 608.97), 0 of 606804 over
+   PASS physical checks
    signoff: handoff
    handoff: IR and EM of cdec_part: PASS
-   handoff: IR and EM of cdec_top: FAIL, em VDD Metal1
+   handoff: IR and EM of cdec_top: PASS
    PASS handoff: .../build/handoff
-   FAIL signoff: signoff-physical
+   PASS signoff
 
 =====================  ===========================================================================
 Step                   Verdict
 =====================  ===========================================================================
 cdec_part sign-off     ``SIGNOFF PASS cdec_part: 32 passed``, faults 8 of 8 (the clock-gate mutant and
                        the spare flop taken off the chains among them), DRC with the kit's extra rules
-cdec_top sign-off      ``SIGNOFF PASS cdec_top: 32 passed``, DRC without the extra rules (below)
+cdec_top sign-off      ``SIGNOFF PASS cdec_top: 32 passed``, faults 5 of 5, DRC without the extra rules
+                       (below)
 own checks             scan (free spare flops off the chains: 40 a partition, 46 at the top), X check,
                        latency (RTL at four and two gain lanes, final netlist), BIST on the final
                        netlists with its injected fail, random start (484 runs), clock gates: all pass
-physical checks        TM2.bR, trunks, IR sum (0.46% and 0.40%), channels, clock balance, flat timing
-                       in func, mbist, shift and capture pass; EM fails at the top (below)
-hand-off               passes; the top's ``ir_em.txt`` carries the EM failure in its verdict
+physical checks        TM2.bR, trunks, EM, IR sum (0.46% and 0.40%), channels, clock balance, flat
+                       timing in func, mbist, shift and capture: all pass
+hand-off               passes, and both levels' ``ir_em.txt`` pass
 =====================  ===========================================================================
 
-The top's EM
-------------
+The first run and the top's EM
+------------------------------
 
-``check-em`` judges every segment of the IR solver's grid, and the solver meshes the cells' supply-pin
-shapes with the rails. At the top, one Metal1 segment of 485,268 reads 61% of the LEF's DC limit against
-the 60% bar, and the worst VSS segment 55%. The failing segment runs from a node on the supply-pin finger of
-``_7328_`` (a MUX2 at x = 3,796 um, y = 551.9 um) to the rail, 0.74 um long, where a ``sg13g2_decap_8``
-sits in the row below. The solver hangs 97.6 uA of cell current on the finger node, more than any single
-cell there draws, and the check gives the segment the finger's 0.2 um width. In release 1.1 the same spot
-had plain filler below, the solver's VDD grid held 117,146 Metal1 segments (now 485,268, the decap cells'
-fingers adding nodes), and the worst was 37%.
+The first release run, of commit 7231365 (08:31:18 to 10:37:16 the same day), ended on
+``FAIL signoff: signoff-physical``::
 
-Two one-off readings, not checks, point at the decap cells' pin shapes rather than the grid. The same
-script, run by hand with the cells' pin shapes left out so that only the rails, straps and vias count,
-reads 38% (VDD) and 48% (VSS) on Metal1. And with every decap cell of the release's top database replaced
-by plain filler of the same width, sign-off's own VDD solver script (same powers, sources and resistances)
-and the unchanged ``check-em`` read 37% on Metal1 at (5877.07, 672.84), release 1.1's worst segment, with
-253,826 segments instead of 626,985 and an IR drop of 0.32% instead of 0.31%. Where a cell's pin finger
-overlaps the rail shape of a decap cell in the next row, the solver joins the two shapes' nodes, and the
-join then carries rail current at the finger's width, while the metal there is one continuous rail.
-The failure stands as the row ``check-em`` in ``signoff/pending``, and release 1.2's layouts are not
-changed for it. A fix would have to show whether the solver's lumping is physical, and either move decap
-away from such nodes or teach the check the pin geometry; neither was done in this release.
+   FAIL em cdec_top VDD Metal1: worst 0.6105 mA/um (61% of the LEF's DC limit 1) at (3800.01, 552.62), 1 of 485268 over
+   FAIL physical checks: em
+
+The failing segment runs from a node in the supply-pin finger of ``_7328_`` (a MUX2) down to the rail,
+where a ``sg13g2_decap_8`` sits in the row below, and it carries rail current that the IR solver passes
+through the cell's pin shapes. The EM check judged it at the finger's 0.2 um width. Two one-off readings of
+that run, not checks, pointed at the decap cells' pin shapes: with every decap cell replaced by plain
+filler, sign-off's own solver script and the same check read 37%, and on the rails, straps and vias alone
+the worst was 48%.
+
+Commit 7f31628 teaches the check the solver's geometry: a Metal1 segment on a row rail, or from a rail into
+a supply-pin shape that touches it, counts as rail current, the currents of the rail's segments that span
+its middle are added, and the sum is judged at the rail's width. Three new cases of ``check-em-fault`` show
+it failing on a join over the limit and on two parallel paths that are each under it (run record EM check:
+rail current through pin fingers). On the same currents it reads 41% (VDD) and 52% (VSS) at the top, and
+this run gives the same figures.
 
 The top's DRC
 -------------
@@ -82,16 +87,15 @@ kit's macros to the kit, and its DRC passed. The working-tree top run also count
 signoff run --release
 ---------------------
 
-``signoff run signoff/cdec_part.toml --release`` ran in the same clone as soon as the partition's sign-off
-had passed, beside the top's build, and ``signoff run signoff/cdec_top.toml --release`` after the top's
-sign-off, each into a folder of its own::
+``signoff run signoff/cdec_part.toml --release`` and then ``signoff run signoff/cdec_top.toml --release``
+ran in the same clone after ``make signoff``, each into a folder of its own, from 13:45:40 to TOP_END::
 
-   PASS  equiv        6 of 6 items passed, 43 s
-   PASS  frozen       6 of 6 items passed, 54 s
+   PASS  frozen       6 of 6 items passed, 52 s
            note: clock_tree: frozen.except allows 47 changes
-   PASS  drc          3 of 3 items passed, 484 s
+   PASS  equiv        6 of 6 items passed, 332 s
+   PASS  drc          3 of 3 items passed, 736 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-   PASS  faults       8 of 8 items passed, 789 s
+   PASS  faults       8 of 8 items passed, 1046 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cdec_part: 33 passed; not applicable: levels
 
@@ -127,7 +131,7 @@ cells added, removed, resized, moved       402, 0, 0, 0          450, 0, 0, 0
 nets rerouted                              285                   287
 power over the last sweep                  53.2 mW               273.9 mW in all
 static IR drop at peak (VDD, VSS)          0.060%, 0.048%        0.31%, 0.27%
-worst EM, share of the LEF's DC limit      Metal1 23%            Metal1 61% (open), TopVia2 24%
+worst EM, share of the LEF's DC limit      Metal1 16%            Metal1 52%, TopVia2 24%
 =========================================  ====================  ====================
 
 Summed over both levels at 1.25 times peak power the static drop is 0.46% (VDD) and 0.40% (VSS). Flat

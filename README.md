@@ -11,18 +11,21 @@ own 20 MHz clock.
 ![Routed top](doc/images/cdec_top_final.png)
 
 The routed top of release 1.2 (`make top-spares-picture` on the databases of the release 1.2 run of commit
-7231365): the four partitions in a row, the line buffers and the logic strip in the north band, the
+7f31628): the four partitions in a row, the line buffers and the logic strip in the north band, the
 TopMetal2 straps down each partition's south spine, and the band's free rows filled with decap (pale
 yellow). [The partition](doc/images/cdec_part_spares.png) (`make part-spares-picture`) shows its 20 spare
 clusters in magenta between the macro rows.
 
 ## Status
 
-**Release 1.2 is commit 7231365.** It adds spare-cell clusters and decap to both levels as an ECO on
+**Release 1.2 is commit 7f31628.** It adds spare-cell clusters and decap to both levels as an ECO on
 release 1.1's final databases (specification, section ECO readiness; run record Spare cells and decap on
-the release 1.1 layouts). In a fresh clone of 7231365 with an empty build folder and home, `make signoff`
-rebuilt releases 1.0 and 1.1 and then 1.2 at both levels, and `signoff run --release` gave `SIGNOFF PASS`
-at both levels (run record Release 1.2). The figures below come from that run.
+the release 1.1 layouts). In a fresh clone of 7f31628 with an empty build folder and home, `make signoff`
+rebuilt releases 1.0 and 1.1 and then 1.2 at both levels and passed, every own check included, and
+`signoff run --release` gave `SIGNOFF PASS` at both levels (run record Release 1.2). The figures below come
+from that run. A first release run of commit 7231365 built the same layouts and failed only the project's
+EM check at the top, which judged rail current in a cell's pin finger at the finger's width; 7f31628
+changes that check (run record EM check: rail current through pin fingers).
 
 - **`cdec_part` is signed off**: `SIGNOFF PASS cdec_part` (33 checks in the release run). The stage added
   402 cells in 20 clusters (2.55% of the standard-cell area), removed, resized and moved none and rerouted
@@ -38,18 +41,13 @@ at both levels (run record Release 1.2). The figures below come from that run.
 - **Clock gates**: a check on the RTL bench requires every gated clock to pulse exactly in the cycles that
   its enable, test enable or reset asks for. It catches sign-off's surviving clock-gate mutant, which sign-off
   itself still counts, since its bench may see only the ports (verification plan, section Clock gates).
-- **Own checks**: scan shift, X check, latency, BIST on the final netlists, random start, clock gates, IR
-  sum, trunks, clock balance, TM2.bR, channels and flat timing in every mode pass on the final layouts, and
-  the hand-off is built from them. `check-em` fails at the top (below), so the release run's `make signoff`
-  ended on `FAIL signoff: signoff-physical`.
-- **Open**: `check-em` fails at the top on one segment of 485,268: 61% of the LEF's DC limit against the
-  60% allowance, on a short Metal1 segment that the IR solver draws from a cell's supply-pin finger to the
-  rail beside a decap cell (release 1.1: 37%). With the decap replaced by plain filler the same check reads
-  37%, and on the rails, straps and vias alone the worst is 48% (`signoff/pending`, run record Release
-  1.2). A capture cycle that pulses both clocks is not timed. At
-  N = 2 the sink may stall only 242 cycles a row, since the header waits for the row's end. The tree
-  builder does not take the partitions' insertion delay with the H-trees in place. Mutant survivors are
-  listed in the verification plan.
+- **Own checks**: scan shift, X check, latency, BIST on the final netlists, random start, clock gates, EM,
+  IR sum, trunks, clock balance, TM2.bR, channels and flat timing in every mode pass on the final layouts,
+  and the hand-off is built from them.
+- **Open**: a capture cycle that pulses both clocks is not timed. At N = 2 the sink may stall only 242
+  cycles a row (64,754 at N = 128), since the header waits for the row's end. The tree builder does not
+  take the partitions' insertion delay with the H-trees in place. Mutant survivors are listed in the
+  verification plan.
 
 RTL freeze is declared at commit 5dff213. Two RTL changes came after it, each named by the failing tests
 that called for it: the clock gates are held open while their block's reset is asserted (commit ec984b5,
@@ -61,7 +59,7 @@ release 1.0), and the late-error fix of release 1.1, kept as `eco/late_error.pat
 |---|---|---|
 | 1.0 | `7816f47` (sources of `6aa8aa0`), README completed in `df31efe` | both levels built from the RTL frozen at `5dff213` with one fix (`ec984b5`); `make signoff` from a fresh clone and `signoff run --release` gave `SIGNOFF PASS` at both levels (run record Release 1.0) |
 | 1.1 | `43e63ea` (sources), records after it | a functional ECO on release 1.0's final databases: every column interface error flags its own row's header (design review row 27), and scan capture has a timing mode (row 29) |
-| 1.2 | `7231365` (sources), records after it | spare-cell clusters and decap in both levels, an ECO on release 1.1's final databases; no function change |
+| 1.2 | `7f31628` (sources), records after it | spare-cell clusters and decap in both levels, an ECO on release 1.1's final databases; no function change. The first release run, of `7231365`, failed the EM check that `7f31628` corrects |
 
 Releases 1.0 and 1.1 stay buildable: `rtl/` and the flow are as released, `make signoff` builds release 1.0
 first, release 1.1 is the patch `eco/late_error.patch` (applied by `make eco-rtl` to a copy in
@@ -83,7 +81,7 @@ first, release 1.1 is the patch `eco/late_error.patch` (applied by `make eco-rtl
 | Decap | (release 1.2) the kit's decap in the free rows, DRC clean | partition 15,191 cells, 89% of the free row area, 496 pF (typical); top 83,852 cells, 98%, 2.93 nF; DRC clean at both levels | spares stage, `make decap-cap`, sign-off drc |
 | Channels between partitions | at most 30 um | 29.84 um each | `check-channels` |
 | Static IR drop | 2% per rail at 1.25 x peak, both levels | 0.46% (VDD) and 0.40% (VSS) summed over both levels | `check-ir-sum` |
-| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | **open**: `check-em` fails at the top, 61% of the LEF's DC limit on one cell supply-pin segment (VSS 55%); on rails, straps and vias alone 48%; TopVia2 24%; partition Metal1 23% | `check-em` on the sign-off currents |
+| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | top Metal1 52% (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16% | `check-em` on the release run's sign-off currents |
 | Peak power | estimate about 300 mW in all | 273.9 mW over the last-sweep window (247.7 mW in the macros, each partition at 53.2 mW) | `cdec_top` sign-off run |
 | Clock trunks | twice default width and spacing, near and far balanced | every trunk segment at twice the default width on Metal3 to Metal5 but 56 pin-access tapers on Metal2 (at most 2.02 um beyond the pin); clk at the four partitions' pins 1.128 to 1.152 ns, ring_clk 2.174 to 2.220 ns (slow) | `check-trunk`, `check-clock-balance` |
 | TM2.bR | 5 um between wide TopMetal2 lines | no violation (42 TopMetal2 polygons) | `check-tm2` |
