@@ -3,11 +3,12 @@ Release 1.2
 
 Commit 7f31628 was cloned afresh into an empty folder with an empty build folder and an empty home, and
 built and signed off there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a
-sign-off run. Release 1.2 is that commit. The commits after it add this run's records, the documents and
+sign-off run, with ``signoff`` 1.6d. Release 1.2 is that commit. The commits after it add this run's records, the documents and
 the README.
 
 A first release run, of commit 7231365, passed sign-off at both levels but failed the project's EM check at
-the top (below). Commit 7f31628 changes only that check, its test and the documents, so its flow builds
+the top (below). Commit 7f31628 changes only that check, its test, the pending list (now empty) and the
+documents, so its flow builds
 the same layouts: both levels' final DEF files of the two runs are equal line for line, and every sign-off
 figure is the same.
 
@@ -88,7 +89,7 @@ signoff run --release
 ---------------------
 
 ``signoff run signoff/cdec_part.toml --release`` and then ``signoff run signoff/cdec_top.toml --release``
-ran in the same clone after ``make signoff``, each into a folder of its own, from 13:45:40 to TOP_END::
+ran in the same clone after ``make signoff``, each into a folder of its own, from 13:45:40 to 14:47:53::
 
    PASS  frozen       6 of 6 items passed, 52 s
            note: clock_tree: frozen.except allows 47 changes
@@ -101,20 +102,21 @@ ran in the same clone after ``make signoff``, each into a folder of its own, fro
 
 ::
 
-   PASS  frozen       6 of 6 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  frozen       6 of 6 items passed, 136 s
            note: clock_tree: frozen.except allows 55 changes
-   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  drc          3 of 3 items passed, 1668 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  drc          3 of 3 items passed, 1024 s
-   PASS  faults       5 of 5 items passed, 135 s
+   PASS  faults       5 of 5 items passed, 144 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cdec_top: 33 passed; not applicable: rebuilt
 
 ``frozen`` compares each final database with release 1.1's, keeping placement, pins, pin order, outline and
 clock tree, with the spare cells excepted (their flip-flops and clock clones are new sinks and cells of the
 tree). ``equiv`` proves each final netlist against release 1.1's resynthesized netlist, spares in place.
-The sign-off runs wrote their figures to ``runs/signoff.csv`` (``--record``), and the file is committed as
-written there, with the drill's rows beside them.
+The sign-off runs of ``make signoff`` wrote their figures to ``runs/signoff.csv`` (``--record``). They equal
+the first run's to the last digit, so the committed file, with the drill's rows beside them, is unchanged.
 
 Figures
 -------
