@@ -3,14 +3,13 @@ Release 1.2
 
 Commit 7f31628 was cloned afresh into an empty folder with an empty build folder and an empty home, and
 built and signed off there by ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads a flow step and 4 jobs a
-sign-off run, with ``signoff`` 1.6d. Release 1.2 is that commit. The commits after it add this run's records, the documents and
-the README.
+sign-off run, with ``signoff`` 1.6d. Release 1.2 is that commit. The commits after it add this run's
+records, the documents and the README.
 
 A first release run, of commit 7231365, passed sign-off at both levels but failed the project's EM check at
 the top (below). Commit 7f31628 changes only that check, its test, the pending list (now empty) and the
-documents, so its flow builds
-the same layouts: both levels' final DEF files of the two runs are equal line for line, and every sign-off
-figure is the same.
+documents, so its flow builds the same layouts: both levels' final DEF files of the two runs are equal line
+for line, and every sign-off figure is the same.
 
 make signoff
 ------------
