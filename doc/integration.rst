@@ -232,24 +232,39 @@ other part of the rows. The Liberty files give no capacitance for these cells, s
 (``flow/lib/decap_cap.py``) simulates each cell's kit netlist with the kit's ngspice models, by a 1 MHz AC
 analysis at the corner's supply: 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` at the
 typical corner. The same method reads an inverter's input capacitance within 10% of its Liberty figure.
-The figures are the cells' transistors only, without layout parasitics. Leakage is the Liberty's.
+The figures are the cells' transistors only, without layout parasitics.
 
-=========================  ===================  ==================  =====================================
-Level                      Cells                Share of the free   Capacitance, slow / typical / fast;
-                           (``decap_8``,        row area            leakage, slow / typical / fast
-                           ``decap_4``)
-=========================  ===================  ==================  =====================================
-``cdec_part``, each        12,721, 2,470        89.0%               472 / 496 / 515 pF;
-                                                                    2.8 / 11.0 / 41.0 uW
-``cdec_top``, own rows     81,259, 2,593        98.3%               2.79 / 2.93 / 3.05 nF;
-                                                                    16.3 / 65.3 / 242.5 uW
-block, top and four        .                    .                   4.68 / 4.91 / 5.11 nF;
-partitions                                                          27.3 / 109.5 / 406.4 uW
-=========================  ===================  ==================  =====================================
+=========================  ===================  ==========  =====================  =========================  =======================
+Level                      Cells                Share of    Capacitance,           Leakage at 125 C,          Leakage in the kit's
+                           (``decap_8``,        the free    slow / typical /       simulated, slow /          Liberty, slow (125 C) /
+                           ``decap_4``)         row area    fast                   typical / fast             typical (25 C) / fast
+                                                                                                              (-40 C)
+=========================  ===================  ==========  =====================  =========================  =======================
+``cdec_part``, each        12,721, 2,470        89.0%       472 / 496 / 515 pF     2.8 / 20.2 / 130.7 uW      2.8 / 11.0 / 41.0 uW
+``cdec_top``, own rows     81,259, 2,593        98.3%       2.79 / 2.93 / 3.05 nF  16.5 / 119.7 / 774.3 uW    16.3 / 65.3 / 242.5 uW
+whole block                132,143, 12,473      .           4.68 / 4.91 / 5.11 nF  27.6 / 200.5 / 1,297.1 uW  27.3 / 109.5 / 406.5 uW
+=========================  ===================  ==========  =====================  =========================  =======================
 
-The counts and shares come from the stage's log of ``make part-spares`` and ``make top-spares`` (run
-record Spare cells and decap on the release 1.1 layouts). The chip's power-integrity model can take the
-block's decap as one capacitance per level between VDD and VSS, spread over the level's rows.
+The last column is the kit's Liberty value. Read across the corners it falls as the die heats, from 41.0 uW
+a partition at -40 C to 2.8 uW at 125 C, which is the reverse of silicon. Each Liberty corner ties its
+temperature to a process and a supply, and the slow corner's 1.08 V and its 4% thicker gate oxide (the
+kit's ``mos_ss`` section) cut the leakage far more than its heat adds. In these cells the leakage is gate
+current, since each transistor's source, drain and bulk are tied together.
+
+``make decap-cap`` also simulates the supply current at DC of each cell's kit netlist with the kit's
+models at 125 C, the block's junction temperature, for the typical, slow and fast sections at their
+corner supplies (1.20, 1.08 and 1.32 V). At each Liberty corner's own temperature the same simulation
+lies within 2% of the Liberty. With process and supply held, leakage rises with temperature: a
+partition's decap draws 11.2 uW at 25 C and 20.2 uW at 125 C at the typical corner, and 41.6 uW at -40 C
+and 130.7 uW at 125 C at the fast one. The chip's power model should take the simulated 125 C figures of
+the table, 200.5 uW for the block at the typical corner and 1.30 mW at the fast corner (1.32 V), not the
+Liberty's. The kit's netlists hold no well diode, so the leakage of the n-well junction under the PMOS
+devices, which grows fastest with temperature, is in neither source.
+
+The counts and shares come from the stage's log of ``make part-spares`` and ``make top-spares`` (run record
+Spare cells and decap on the release 1.1 layouts), and ``make decap-cap`` reads the same counts from release
+1.2's final DEFs. The chip's power-integrity model can take the block's decap as one capacitance per level
+between VDD and VSS, spread over the level's rows.
 
 Spare cells
 -----------

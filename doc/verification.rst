@@ -442,9 +442,14 @@ named in the README, and "placed" means the check ran on a placed database, not 
        from the currents that sign-off's ir check writes. A Metal1 segment on a row rail, or from a rail
        into a supply-pin shape that touches it, is rail current: the currents of the rail's segments that
        span its middle are added and judged at the rail's width (run record EM check: rail current through
-       pin fingers). Each worst figure is given as a share of the LEF's DC limit.
+       pin fingers). Each cell's own current, from sign-off's per-instance power, is also judged all in its
+       narrowest Metal1 supply-pin shape. Each worst figure is given as a share of the LEF's DC limit. The
+       fault target must fail on sample currents over the bar on TopMetal1, TopVia2 and a rail join, on a
+       stray segment, on a LEF limit that differs from the specification, on the partition's power four
+       times over and on one cell's power set to 110% of the bar in its narrowest shape.
      - passes on every layer and via of both levels (release 1.2): top Metal1 52% of the LEF's DC limit
-       (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16%
+       (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16%; a cell's own current in its narrowest pin
+       shape 22% at the top and 18% in the partition
    * - IR sum
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.

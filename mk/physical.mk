@@ -137,21 +137,25 @@ check-trunk-fault:
 	$(EXPECT) trunk-taper fail "beyond the pin-access bound of 0 um" -- \
 	  $(PHYS_PYTHON) $(PHYS)/clock_trunk.py $(TOP_ODB) $(PART_ODB) --taper 0
 
-# Supply EM at 1.25 times peak power, from signoff's currents
+# Supply EM at 1.25 times peak power, from signoff's currents and per-instance power
+EM_PART_POWER = $(PART_SIGNOFF)/power/instances.tsv
+EM_TOP_POWER = $(TOP_SIGNOFF)/power/instances.tsv
 check-em:
 	@failed=0; \
-	$(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PART_SIGNOFF)/ir $(TECH_LEF) --level cdec_part || failed=1; \
-	$(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(TOP_SIGNOFF)/ir $(TECH_LEF) --level cdec_top || failed=1; \
+	$(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PART_SIGNOFF)/ir $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part || failed=1; \
+	$(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(TOP_SIGNOFF)/ir $(TECH_LEF) --power $(EM_TOP_POWER) --level cdec_top || failed=1; \
 	exit $$failed
 
 # The sample currents load every layer to 90% of its limit, and one layer to 110%. The stray case adds the
 # VDD sample's Metal1 wire and Via1 rows to VSS, where they lie on no shape of the net. The join cases put
 # rail current into a cell's pin finger, alone at 110% of the rail's limit, and at 60% and 45% beside a rail
-# segment that carries as much.
+# segment that carries as much. The finger cases judge each cell's own current in its narrowest Metal1
+# supply-pin shape: the partition's sign-off power four times over, and one cell's power set to fill its
+# shape to 110% and to 90% of the limit.
 check-em-fault:
 	mkdir -p $(PHYS_OUT)/faults/em/part_stray
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/part
-	cp $(PHYS_OUT)/faults/em/part/VDD.current.csv $(PHYS_OUT)/faults/em/part_stray/
+	cp $(PHYS_OUT)/faults/em/part/VDD.current.csv $(PHYS_OUT)/faults/em/part/*.log $(PHYS_OUT)/faults/em/part_stray/
 	{ cat $(PHYS_OUT)/faults/em/part/VSS.current.csv; grep -E '^Metal1,[^,]*,[^,]*,Metal[12],' $(PHYS_OUT)/faults/em/part/VDD.current.csv; } \
 	  > $(PHYS_OUT)/faults/em/part_stray/VSS.current.csv
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_over --over TopMetal1
@@ -160,23 +164,34 @@ check-em-fault:
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over --join 1.1
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel --join 0.6 --parallel
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_within --join 0.45 --parallel
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_scaled --power $(EM_PART_POWER) --power-scale 4
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_over --power $(EM_PART_POWER) --hot 1.1
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_within --power $(EM_PART_POWER) --hot 0.9
 	sed 's/DCCURRENTDENSITY AVERAGE 16 ;/DCCURRENTDENSITY AVERAGE 20 ;/' $(TECH_LEF) > $(PHYS_OUT)/faults/em/tech.lef
-	$(EXPECT) em-part pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part $(TECH_LEF) --level cdec_part
-	$(EXPECT) em-top pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top $(TECH_LEF) --level cdec_top
+	$(EXPECT) em-part pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
+	$(EXPECT) em-top pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top $(TECH_LEF) --power $(EM_TOP_POWER) --level cdec_top
 	$(EXPECT) em-part-over fail "TopMetal1: worst" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_over $(TECH_LEF) --level cdec_part
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_over $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
 	$(EXPECT) em-top-over fail "TopVia2: worst" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top_over $(TECH_LEF) --level cdec_top
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(TOP_ODB) $(PHYS_OUT)/faults/em/top_over $(TECH_LEF) --power $(EM_TOP_POWER) --level cdec_top
 	$(EXPECT) em-part-stray fail "VSS segments: [0-9]+ rows, 2 not on" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_stray $(TECH_LEF) --level cdec_part
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part_stray $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
 	$(EXPECT) em-join-within pass "" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_within $(TECH_LEF) --level cdec_part
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_within $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
 	$(EXPECT) em-join-over fail "VDD Metal1: worst 0.66 mA/um" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over $(TECH_LEF) --level cdec_part
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
 	$(EXPECT) em-join-parallel fail "VDD Metal1: worst 0.72 mA/um" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel $(TECH_LEF) --level cdec_part
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
+	$(EXPECT) em-fingers-scaled fail "VDD cell fingers: worst .*, [1-9][0-9]* of [0-9]+ over" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_scaled $(TECH_LEF) \
+	  --power $(PHYS_OUT)/faults/em/fingers_scaled/instances.tsv --level cdec_part
+	$(EXPECT) em-fingers-over fail "cell fingers: worst .* Metal1 pin shape, 0.66 mA/um \(66%" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_over $(TECH_LEF) \
+	  --power $(PHYS_OUT)/faults/em/fingers_over/instances.tsv --level cdec_part
+	$(EXPECT) em-fingers-within pass "" -- $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_within \
+	  $(TECH_LEF) --power $(PHYS_OUT)/faults/em/fingers_within/instances.tsv --level cdec_part
 	$(EXPECT) em-lef fail "lef TopMetal2" -- \
-	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part $(PHYS_OUT)/faults/em/tech.lef --level cdec_part
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/part $(PHYS_OUT)/faults/em/tech.lef --power $(EM_PART_POWER) --level cdec_part
 
 # Static IR drop of both levels added
 check-ir-sum:

@@ -30,15 +30,21 @@ shape that touches it, as rail current. At each such segment's middle it adds th
 rail's segments that span that point, since parallel paths carry one rail current, and it judges the sum
 at the rail's width. Other segments keep the old rule, and so do straps and vias.
 
-A finger's own current is now judged at the rail's width too. That cannot hide a miss. The largest
-standard-cell power in either level's power run is 54.6 uW (a clock buffer at the top), 56.9 uA at
-1.25 times peak power, and the narrowest supply-pin shape of any cell used is 0.16 um (``sg13g2_a21o_1``).
-All of that current in that shape would be 36% of the LEF's DC limit. These two figures were read once
-from release 1.2's sign-off power runs and databases, and the check does not recompute them.
+A finger's own current is now judged at the rail's width too. That cannot hide a miss, and the check
+bounds it on every run. It takes each cell's own current from the power that the sign-off power run gives
+each instance, at the IR run's supply and 1.25 times peak power, puts all of it in the cell's narrowest
+Metal1 supply-pin shape on each rail, and fails above 60% of the LEF's DC limit. On release 1.2's sign-off
+currents the worst cell at the top is a clock buffer (``sg13g2_buf_8``, 54.6 uW) with 56.9 uA in a 0.26 um
+finger, 22% of the LEF's DC limit, and in the partition another ``sg13g2_buf_8`` with 46.7 uA, 18%. The
+largest current of either level in the narrowest shape of any cell used (0.16 um, ``sg13g2_a21o_1``) would
+be 36%.
 
 Three new cases of ``make check-em-fault`` build sample currents on a partition rail and a cell finger
 that touches it. A join at 110% of the rail's limit fails (66% of the DC limit), a join and a rail
-segment side by side at 60% each fail (72%), and the same pair at 45% each passes (54%).
+segment side by side at 60% each fail (72%), and the same pair at 45% each passes (54%). Three more judge
+each cell's own current: the partition's sign-off power four times over fails (72%), and one
+``sg13g2_a21o_1`` given the power that fills its 0.16 um shape to 110% of the bar fails (66%) and to 90%
+passes (54%).
 
 Results
 -------

@@ -1,7 +1,8 @@
-# Run as: openroad -python checks/physical/em.py ODB IR_DIR TECH_LEF [--nets VDD VSS] [--scale 1.25] [--share 0.6]
+# Run as: openroad -python checks/physical/em.py ODB IR_DIR TECH_LEF --power INSTANCES_TSV [--nets VDD VSS] [--scale 1.25] [--share 0.6]
 import argparse
 import bisect
 import csv
+import glob
 import math
 import os
 import re
@@ -21,6 +22,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("ir")
 parser.add_argument("lef")
+parser.add_argument("--power", required=True, help="per-instance power of the run that fed the IR solver (instances.tsv)")
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--scale", type=float, default=1.25)
 parser.add_argument("--share", type=float, default=0.6)
@@ -41,7 +43,7 @@ def give_up(message):
     sys.exit(1)
 
 
-for path in (args.odb, args.lef):
+for path in (args.odb, args.lef, args.power):
     if not os.path.isfile(path):
         give_up(f"no file {path}")
 
@@ -326,8 +328,113 @@ def record(judged, worst, over, counted):
         worst[layer] = (value, unit, point)
 
 
+def supply_volts():
+    """The supply that the IR runs converted power to current at, from the solver's logs."""
+    volts = []
+    for path in sorted(glob.glob(os.path.join(args.ir, "*.log"))):
+        for line in open(path):
+            match = re.match(r"Supply voltage\s*:\s*([-+\d.eE]+)\s*V\s*$", line)
+            if match:
+                volts.append(float(match.group(1)))
+    return max(volts, default=0.0)
+
+
+def read_power():
+    """Total power of every instance in watts, keyed by name without escapes."""
+    power = {}
+    with open(args.power) as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, [])
+        if header[:1] != ["instance"] or "total_w" not in header:
+            give_up(f"{args.power} has columns {header}, expected instance ... total_w")
+        column = header.index("total_w")
+        for number, row in enumerate(reader, start=2):
+            try:
+                watts = float(row[column])
+            except (ValueError, IndexError):
+                give_up(f"{args.power} line {number} has no power: {row}")
+            if not math.isfinite(watts):
+                give_up(f"{args.power} line {number} has power {row[column]}")
+            # Antenna diodes come out slightly negative, from their internal power tables.
+            power[row[0]] = abs(watts)
+    if not power:
+        give_up(f"{args.power} holds no instance")
+    return power
+
+
+def narrowest_metal1(mterm):
+    sides = [narrow_side((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+             for pin in mterm.getMPins() for shape in pin.getGeometry()
+             if shape.getTechLayer() is not None and shape.getTechLayer().getName() == "Metal1"]
+    return min(sides, default=None)
+
+
+def judge_fingers(name, power, volts):
+    """A cell's own supply current, all of it in its narrowest Metal1 supply-pin shape on the net.
+
+    The rail rule judges the solver's finger segments at the rail's width. A cell's own current enters through
+    its own pin shapes, so all of it in the narrowest one bounds the density in any of them."""
+    net = block.findNet(name)
+    if net is None or "Metal1" not in limits:
+        item(False, f"{label} {name} cell fingers", f"no net {name} or no Metal1 limit")
+        return
+    widths = {}
+    worst = None
+    over = judged = 0
+    largest = narrowest = None
+    unknown = []
+    for term in net.getITerms():
+        mterm = term.getMTerm()
+        key = mterm.getMaster().getName(), mterm.getName()
+        if key not in widths:
+            widths[key] = narrowest_metal1(mterm)
+        width = widths[key]
+        if width is None:
+            continue
+        instance = term.getInst()
+        instance_name = instance.getName().replace("\\", "")
+        if instance_name not in power:
+            unknown.append(instance_name)
+            continue
+        milliamperes = power[instance_name] / volts * 1e3 * args.scale
+        density = milliamperes / (width / microns)
+        judged += 1
+        over += density > limits["Metal1"]
+        if worst is None or density > worst[0]:
+            worst = density, milliamperes, width, instance_name, key[0]
+        if largest is None or milliamperes > largest[0]:
+            largest = milliamperes, instance_name, key[0]
+        if narrowest is None or width < narrowest[0]:
+            narrowest = width, key[0]
+    if unknown:
+        item(False, f"{label} {name} cell fingers", f"{len(unknown)} cells have no power in {args.power}, first {unknown[0]}")
+        return
+    if worst is None:
+        item(False, f"{label} {name} cell fingers", "no cell has a Metal1 supply pin on the net")
+        return
+    density, milliamperes, width, instance_name, master = worst
+    item(over == 0, f"{label} {name} cell fingers",
+         f"worst {instance_name} ({master}) {milliamperes * 1e3:.1f} uA in a {width / microns:.2f} um Metal1 pin shape, "
+         f"{density:.4g} mA/um ({density / lef_limits['Metal1']:.0%} of the LEF's DC limit "
+         f"{lef_limits['Metal1']:.3g}), {over} of {judged} over; largest current {largest[0] * 1e3:.1f} uA "
+         f"({largest[1]}, {largest[2]}), narrowest shape {narrowest[0] / microns:.2f} um ({narrowest[1]})")
+
+
 for net_name in args.nets:
     judge_net(net_name)
+
+# Each cell's own current in its pin shapes
+cell_power = read_power()
+volts = supply_volts()
+if volts <= 0:
+    item(False, f"{label} cell fingers", f"no supply voltage in the solver logs of {args.ir}")
+else:
+    named = {instance.getName().replace("\\", "") for instance in block.getInsts()}
+    strays = [instance_name for instance_name in cell_power if instance_name not in named]
+    item(not strays, f"{label} cell power", f"{len(cell_power)} instances in {args.power} at {volts:g} V, "
+         f"{len(strays)} not in the database" + (f", first {strays[0]}" if strays else ""))
+    for net_name in args.nets:
+        judge_fingers(net_name, cell_power, volts)
 
 print(f"{'FAIL' if failures else 'PASS'} {label}: nets {' '.join(args.nets)} at {args.scale:g} times the current, "
       f"limit {args.share:.0%} of the LEF's DC density, {failures} failing")

@@ -1,5 +1,5 @@
 # Small current files for the EM check's own test, one segment a layer on real straps and vias.
-# Run as: openroad -python checks/physical/em_sample.py ODB OUT_DIR [--load 0.9] [--over LAYER]
+# Run as: openroad -python checks/physical/em_sample.py ODB OUT_DIR [--load 0.9] [--over LAYER] [--power INSTANCES_TSV]
 import argparse
 import csv
 import os
@@ -23,7 +23,15 @@ parser.add_argument("--join", type=float, default=0.0,
                          "limit at the rail's width")
 parser.add_argument("--parallel", action="store_true",
                     help="with --join, add a rail segment at the same current that spans the join's middle")
+parser.add_argument("--volts", type=float, default=1.2, help="supply written into the solver logs that stand beside the currents")
+parser.add_argument("--power", default="", help="per-instance power file copied into OUT_DIR")
+parser.add_argument("--power-scale", type=float, default=1.0, help="factor on every power figure of the copy")
+parser.add_argument("--hot", type=float, default=0.0,
+                    help="give one cell the power whose current fills its narrowest Metal1 supply-pin shape to this "
+                         "share of the limit")
 args = parser.parse_args()
+if args.hot and not args.power:
+    parser.error("--hot needs --power")
 
 database = odb.dbDatabase.create()
 odb.read_db(database, args.odb)
@@ -99,4 +107,52 @@ for name in args.nets:
             writer.writerow(["Metal1", f"{x + 0.1:.3f}", f"{y:.3f}", "Metal1", f"{x:.3f}", f"{y_finger:.3f}", f"{current:.6e}"])
             if args.parallel:
                 writer.writerow(["Metal1", f"{x - 1.0:.3f}", f"{y:.3f}", "Metal1", f"{x + 1.0:.3f}", f"{y:.3f}", f"{current:.6e}"])
+    with open(os.path.join(args.out, f"{name}.log"), "w") as stream:
+        volts = args.volts if block.findNet(name).getSigType() == "POWER" else 0.0
+        stream.write(f"Net              : {name}\nSupply voltage   : {volts:.2e} V\n")
     print(f"{name}: {len(wires)} wire layers, {len(vias)} via layers" + (f", {args.over} over its limit" if args.over else ""))
+
+
+def hot_cell():
+    """The first cell on VDD whose Metal1 supply-pin shape is the narrowest of any, and that shape's narrow side."""
+    narrowest = {}
+    best = None
+    for term in block.findNet("VDD").getITerms():
+        instance = term.getInst()
+        master = instance.getMaster().getName()
+        if master not in narrowest:
+            narrowest[master] = min((min(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin())
+                                     for supply in instance.getITerms()
+                                     if supply.getMTerm().getSigType() in ("POWER", "GROUND")
+                                     for pin in supply.getMTerm().getMPins() for shape in pin.getGeometry()
+                                     if shape.getTechLayer() is not None
+                                     and shape.getTechLayer().getName() == "Metal1"), default=None)
+        if narrowest[master] is not None and (best is None or narrowest[master] < best[1]):
+            best = instance.getName().replace("\\", ""), narrowest[master]
+    if best is None:
+        raise SystemExit("em_sample: no cell with a Metal1 VDD pin")
+    return best[0], best[1] / microns
+
+
+# Power file
+if args.power:
+    hot, hot_watts, hot_found = None, 0.0, False
+    if args.hot:
+        hot, width = hot_cell()
+        hot_watts = args.hot * LIMITS["Metal1"] * width / SCALE * args.volts / 1e3
+    with open(args.power) as source, open(os.path.join(args.out, "instances.tsv"), "w", newline="") as target:
+        reader = csv.reader(source, delimiter="\t")
+        writer = csv.writer(target, delimiter="\t", lineterminator="\n")
+        header = next(reader)
+        writer.writerow(header)
+        power_columns = [index for index, column in enumerate(header) if column.endswith("_w")]
+        for row in reader:
+            for index in power_columns:
+                row[index] = repr(float(row[index]) * args.power_scale)
+            if row[0] == hot:
+                row[header.index("total_w")] = repr(hot_watts)
+                hot_found = True
+            writer.writerow(row)
+    if hot and not hot_found:
+        raise SystemExit(f"em_sample: {hot} is not in {args.power}")
+    print(f"power: {args.power} times {args.power_scale:g}" + (f", {hot} at {hot_watts * 1e6:.2f} uW" if hot else ""))

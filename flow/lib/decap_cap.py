@@ -13,6 +13,10 @@ from pathlib import Path
 # at the supply voltage and check the method on sg13g2_inv_1's input, whose capacitance Liberty has.
 FREQUENCY = 1e6
 
+# Junction temperature in use. Each Liberty corner ties its temperature to its process and supply, so
+# leakage is also simulated at this temperature for every model section at its corner's supply.
+JUNCTION = 125
+
 CORNERS = [
     # name, model section, supply (V), temperature (C), Liberty corner
     ("typ", "mos_tt", 1.20, 25, "typ_1p20V_25C"),
@@ -121,17 +125,47 @@ def liberty_number(block, pattern, what, path):
     return float(match.group(1))
 
 
+def count_decap(definition, cells):
+    """Decap cells and instances of every other master in a DEF's COMPONENTS."""
+    if not definition.is_file():
+        fail(f"missing DEF {definition}")
+    text = definition.read_text()
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        fail(f"no COMPONENTS in {definition}")
+    masters = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)", section.group(2), re.MULTILINE):
+        masters[match.group(2)] = masters.get(match.group(2), 0) + 1
+    if sum(masters.values()) != int(section.group(1)):
+        fail(f"{definition} lists {section.group(1)} components, {sum(masters.values())} read")
+    return {cell: masters.get(cell, 0) for cell in cells}, masters
+
+
+def leakage_at(paths, corner, temperature, cell, build):
+    name, section, supply, _, liberty = corner
+    at = (name, section, supply, temperature, liberty)
+    circuit = f"Vsupply vdd 0 dc {supply}\nXcell vdd 0 {cell}"
+    control = "op\nlet current = -i(vsupply)\nprint current"
+    path = build / f"{cell}_{name}_{temperature}C.sp".replace("-", "m")
+    values = run_deck(deck(f"{cell} leakage between VDD and VSS", paths, at, circuit, control), path)
+    return measured(values, "current", path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=Path)
     parser.add_argument("--cells", nargs="+", default=["sg13g2_decap_4", "sg13g2_decap_8"])
     parser.add_argument("--tolerance", type=float, default=0.30)
+    parser.add_argument("--level", nargs=2, action="append", default=[], metavar=("NAME", "DEF"),
+                        help="a level and its final DEF, whose decap cells are counted")
     arguments = parser.parse_args()
 
     paths = kit_paths()
     arguments.build.mkdir(parents=True, exist_ok=True)
     omega = 2 * math.pi * FREQUENCY
     misses = []
+    # per cell and corner: capacitance (F), Liberty leakage (W), simulated current (A) by temperature
+    capacitance_of, liberty_of, current_of = {}, {}, {}
 
     for corner in CORNERS:
         name, _, supply, temperature, _ = corner
@@ -189,6 +223,53 @@ def main():
             leakage_ratio = leakage / liberty_leakage
             if abs(leakage_ratio - 1) > arguments.tolerance:
                 misses.append(f"{cell} {label} leakage ratio {leakage_ratio:.2f}")
+            capacitance_of[cell, name] = capacitance
+            liberty_of[cell, name] = liberty_leakage
+            current_of[cell, name] = {temperature: leakage / supply}
+
+    # Leakage at the junction temperature
+    print()
+    print(f"Leakage, supply current at DC: simulated at the Liberty corner's temperature and at {JUNCTION} C")
+    for cell in arguments.cells:
+        for corner in CORNERS:
+            name, _, supply, temperature, _ = corner
+            currents = current_of[cell, name]
+            if JUNCTION not in currents:
+                currents[JUNCTION] = leakage_at(paths, corner, JUNCTION, cell, arguments.build)
+            if currents[JUNCTION] <= 0:
+                fail(f"{cell} {name} {JUNCTION} C: leakage current {currents[JUNCTION]} is not positive")
+            print(f"{cell} {name} {supply:.2f} V: "
+                  + ", ".join(f"{currents[degrees] * 1e12:.1f} pA ({currents[degrees] * supply * 1e12:.1f} pW) "
+                              f"at {degrees} C" for degrees in sorted(currents))
+                  + f"; Liberty {liberty_of[cell, name] * 1e12:.1f} pW at {temperature} C")
+
+    # Levels
+    counts, masters = {}, {}
+    for level, definition in arguments.level:
+        counts[level], masters[level] = count_decap(Path(definition), arguments.cells)
+    for level, _ in arguments.level:
+        inner = {other: masters[level].get(other, 0) for other in counts if other != level}
+        total = dict(counts[level])
+        for other, instances in inner.items():
+            for cell in arguments.cells:
+                total[cell] += instances * counts[other][cell]
+        described = [(f"{level}, own rows", counts[level])]
+        if any(inner.values()):
+            described.append((f"{level} with " + ", ".join(f"{instances} {other}" for other, instances
+                                                           in inner.items() if instances), total))
+        for title, cells in described:
+            print()
+            print(f"{title}: " + ", ".join(f"{cells[cell]} {cell}" for cell in arguments.cells))
+            for corner in CORNERS:
+                name, _, supply, temperature, _ = corner
+                capacitance = sum(cells[cell] * capacitance_of[cell, name] for cell in arguments.cells)
+                liberty_power = sum(cells[cell] * liberty_of[cell, name] for cell in arguments.cells)
+                simulated = {degrees: sum(cells[cell] * current_of[cell, name][degrees] for cell in arguments.cells)
+                             for degrees in current_of[arguments.cells[0], name]}
+                print(f"  {name} {supply:.2f} V: {capacitance * 1e12:.0f} pF; leakage "
+                      + ", ".join(f"{simulated[degrees] * supply * 1e6:.1f} uW ({simulated[degrees] * 1e6:.2f} uA) "
+                                  f"at {degrees} C" for degrees in sorted(simulated))
+                      + f"; Liberty {liberty_power * 1e6:.1f} uW at {temperature} C")
 
     if misses:
         fail("outside the tolerance of {:.0%}: {}".format(arguments.tolerance, "; ".join(misses)))
