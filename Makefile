@@ -7,6 +7,24 @@ export TMPDIR := /tmp
 export PROJECT_ROOT := $(ROOT)
 
 RTL_FILES := $(ROOT)/rtl/cdec_pkg.sv $(filter-out $(ROOT)/rtl/cdec_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+RTL_DEPS = $(RTL_FILES)
+PART_RTL_DEPS = $(RTL_FILES)
+SYNTH_PERIOD_PS := 7143
+
+# The 160 MHz grade (GRADE=g160, mk/g160.mk) runs the same targets on its own RTL, in its own
+# folders and at 6.25 ns. Its RTL is made by make g160-rtl, so the list is read when used.
+GRADE ?=
+ifeq ($(GRADE),g160)
+BUILD := $(ROOT)/build/g160/flow
+RTL_FILES = $(ROOT)/build/g160/rtl/cdec_pkg.sv $(filter-out %/cdec_pkg.sv,$(wildcard $(ROOT)/build/g160/rtl/*.sv))
+TOP_ONLY_RTL := cdec_pipe cdec_sequencer cdec_linebuf_ctrl cdec_linebuf_collar cdec_readout cdec_out_fifo \
+	cdec_mbist_ctrl cdec_ring_master cdec_top_regs cdec_top
+RTL_DEPS = $(wildcard $(ROOT)/build/g160/rtl/*.sv) | $(ROOT)/build/g160/rtl/.patched
+PART_RTL_DEPS = $(filter-out $(foreach m,$(TOP_ONLY_RTL),%/$(m).sv),$(wildcard $(ROOT)/build/g160/rtl/*.sv)) \
+	| $(ROOT)/build/g160/rtl/.patched
+SYNTH_PERIOD_PS := 6250
+export CLK_PERIOD := 6.25
+endif
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -46,7 +64,7 @@ export PART_SDC TOP_SDC
 # Synthesis, $(1) block, $(2) macros, $(3) blackboxes
 define synthesize
 	mkdir -p $(@D)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_PERIOD_PS=7143 SYNTH_MACROS="$(2)" SYNTH_BLACKBOXES="$(3)" \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_MACROS="$(2)" SYNTH_BLACKBOXES="$(3)" \
 	  SYNTH_FILES="$(RTL_FILES)" yosys -c $(ROOT)/flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
 	  || { tail -20 $(@D)/yosys.log; exit 1; }
 	$(PYTHON_EXE) $(ROOT)/flow/lib/cells.py synth $(@D) | tee $(@D)/cells.txt
@@ -66,7 +84,7 @@ export PART_NETLIST
 
 part-synth: $(PART_NETLIST)
 
-$(PART_NETLIST): $(RTL_FILES) $(ROOT)/flow/synth/synth.tcl
+$(PART_NETLIST): $(ROOT)/flow/synth/synth.tcl $(PART_RTL_DEPS)
 	$(call synthesize,cdec_part,$(PART_MACROS),)
 
 part-floorplan: $(PART_NETLIST) $(PART_SDC)
@@ -203,7 +221,7 @@ export TOP_NETLIST PART_VIEWS
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(RTL_FILES) $(ROOT)/flow/synth/synth.tcl
+$(TOP_NETLIST): $(ROOT)/flow/synth/synth.tcl $(RTL_DEPS)
 	$(call synthesize,cdec_top,$(PART_MACROS),cdec_part)
 
 top-floorplan: $(TOP_NETLIST) $(TOP_SDC)
@@ -335,3 +353,4 @@ include $(ROOT)/mk/spares.mk
 include $(ROOT)/mk/drill.mk
 include $(ROOT)/mk/signoff.mk
 include $(ROOT)/mk/power.mk
+include $(ROOT)/mk/g160.mk

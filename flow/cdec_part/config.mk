@@ -70,3 +70,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
 # Detailed routing and fill
 # Decap cells break the kit's M1.b against routed Metal1, so the rows get plain filler.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The 160 MHz grade
+# The macros' clock pins are fed one tree stage above their capture flops' leaves, so each
+# read has one buffer delay more of the 6.25 ns period.
+ifeq ($(GRADE),g160)
+export MACRO_CLOCK_LEAD = 1
+endif

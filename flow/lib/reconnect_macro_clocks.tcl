@@ -1,7 +1,11 @@
 # Each macro port's clock pins get a buffer of their own beside the leaf buffer nearest to
 # them, fed from that leaf buffer's input, so the macro is clocked with its capture flops.
+# MACRO_CLOCK_LEAD feeds it that many tree stages further up instead. The macro then clocks
+# one buffer delay ahead of its capture flops, which the read path needs at 6.25 ns and which
+# the hold on the macro's inputs gains from.
 set block [ord::get_db_block]
 set fanout_limit 8
+set lead [expr {[info exists ::env(MACRO_CLOCK_LEAD)] ? $::env(MACRO_CLOCK_LEAD) : 0}]
 set groups {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -45,6 +49,13 @@ foreach {net_name pins} $groups {
   set placed 0
   foreach leaf $leaves {
     lassign $leaf distance leaf_buffer parent
+    for {set step 0} {$step < $lead} {incr step} {
+      set driver [$parent getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
     if {[llength [$parent getITerms]] - 1 >= $fanout_limit} {
       continue
     }

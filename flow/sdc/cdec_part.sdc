@@ -12,7 +12,15 @@ if {$mode ni {func mbist shift capture}} {
 }
 
 # Clocks
-set clk_period [expr {$mode in {shift capture} ? 50.0 : 7.1428}]
+# The core period is 7.1428 ns (140 MHz) unless CLK_PERIOD names a faster grade.
+if {[info exists ::CLK_PERIOD]} {
+    set core_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set core_period $::env(CLK_PERIOD)
+} else {
+    set core_period 7.1428
+}
+set clk_period [expr {$mode in {shift capture} ? 50.0 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 

@@ -1,0 +1,74 @@
+# The 160 MHz grade (release 2.0): release 1.1's RTL with the grade's own changes, rebuilt at 6.25 ns
+# into build/g160 by the same flow targets, run with GRADE=g160
+
+G160 := $(ROOT)/build/g160
+G160_RTL := $(G160)/rtl
+G160_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(ROOT)/eco/g160/*.patch))
+G160_RESULTS = $(G160)/flow/$(1)/results/ihp-sg13g2/$(1)/base
+grade = $(MAKE) --no-print-directory GRADE=g160
+
+.PHONY: g160-rtl g160-part-build g160-top-build g160-estimate
+
+# Release 1.1's RTL and the grade's patches, in a copy. Only files whose content changed are written,
+# so a patch to the top's RTL does not make the partition synthesize and place again.
+g160-rtl: $(G160_RTL)/.patched
+
+$(G160_RTL)/.patched: $(filter-out $(ROOT)/build/%,$(RTL_FILES)) $(G160_PATCHES)
+	rm -rf $(G160)/rtl_new
+	mkdir -p $(G160)/rtl_new $(G160_RTL)
+	cp -r $(ROOT)/rtl $(G160)/rtl_new/rtl
+	for patch in $(G160_PATCHES); do patch -s -d $(G160)/rtl_new -p1 < $$patch || exit 1; done
+	rsync -rc --delete --exclude .patched $(G160)/rtl_new/rtl/ $(G160_RTL)/
+	rm -rf $(G160)/rtl_new
+	touch $@
+
+# Partition: RTL to GDS with its ECO and timing views, each view in a session of its own
+g160-part-build: g160-rtl
+	$(grade) clean-part
+	$(grade) part-place
+	$(grade) part-cts
+	$(grade) part-grt
+	$(grade) part-route
+	$(grade) part-eco
+	$(grade) part-final
+	$(grade) part-final-views
+
+# Top: on the grade's partition views, to GDS with its ECO and views
+g160-top-build: g160-rtl
+	@test -f $(call G160_RESULTS,cdec_part)/cdec_part_slow.lib || { echo "g160-top-build: build the grade's partition first"; exit 1; }
+	$(grade) clean-top
+	$(grade) top-place
+	$(grade) top-cts
+	$(grade) top-grt
+	$(grade) top-route
+	$(grade) top-route-timing
+	$(grade) top-eco
+	$(grade) top-final TOP_FILL=
+	$(grade) top-final-views
+
+# Estimate: release 1.2's final databases timed with the grade's constraints (sign-off's timing
+# group alone), their paths within 0.5 ns of failing sorted by class, and flat timing at 6.25 ns
+G160_ESTIMATE := $(G160)/estimate
+R12_PART := build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares
+R12_TOP := build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares
+ESTIMATE_SLOW_LIBS := $(SLOW_CELLS) $(foreach m,$(PART_MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+
+g160-estimate:
+	@test -f $(R12_PART)/6_final.odb -a -f $(R12_TOP)/6_final.odb || { echo "g160-estimate: build release 1.2 first (make signoff)"; exit 1; }
+	signoff run signoff/cdec_part_g160.toml --only timing -D results=$(R12_PART) --out $(G160_ESTIMATE)/cdec_part -j 4 || true
+	signoff run signoff/cdec_top_g160.toml --only timing -D results=$(R12_TOP) -D part_views=$(R12_PART) \
+	  --out $(G160_ESTIMATE)/cdec_top -j 4 || true
+	mkdir -p $(G160_ESTIMATE)/classes
+	for level in part top; do \
+	  CLK_PERIOD=6.25 SIGNOFF_MODE=func ODB=$(G160_ESTIMATE)/cdec_$$level/layout/final.odb \
+	    SPEF=$(G160_ESTIMATE)/cdec_$$level/parasitics/slow_1p08V_125C.spef SDC=flow/sdc/cdec_$$level.sdc MARGIN=0.5 \
+	    LIBS="$(ESTIMATE_SLOW_LIBS) $$([ $$level = top ] && echo $(R12_PART)/cdec_part_slow.lib)" \
+	    OUT=$(G160_ESTIMATE)/classes/$$level openroad -no_init -no_splash -exit flow/lib/path_classes.tcl \
+	    > $(G160_ESTIMATE)/classes/$$level.log 2>&1 || { tail -5 $(G160_ESTIMATE)/classes/$$level.log; exit 1; }; \
+	  python3 flow/lib/path_classes.py $(G160_ESTIMATE)/classes/$$level --tsv $(G160_ESTIMATE)/classes/$$level.tsv \
+	    | tee $(G160_ESTIMATE)/classes/$$level.txt || exit 1; \
+	done
+	CLK_PERIOD=6.25 python3 checks/physical/flat_timing.py --top-netlist $(G160_ESTIMATE)/cdec_top/layout/final.v \
+	  --part-netlist $(G160_ESTIMATE)/cdec_part/layout/final.v --top-parasitics $(G160_ESTIMATE)/cdec_top/parasitics \
+	  --part-parasitics $(G160_ESTIMATE)/cdec_part/parasitics --sdc flow/sdc/cdec_top.sdc --part-sdc flow/sdc/cdec_part.sdc \
+	  --modes func mbist --corners slow fast --paths 40 --out $(G160_ESTIMATE)/flat | grep "setup\|hold" | grep -v "^ " || true
