@@ -173,9 +173,10 @@ Clock gating is part of the power plan, so a gated clock must pulse only in a cy
 bench script ``tests/bench/run.sh`` binds a check (``tests/bench/clock_gates.sv``) into every
 ``cdec_clock_gate`` of the RTL. That is 40 gates: eight in each partition (both ports of both accumulator
 memories, both coefficient memories, the gain lanes and the BIST collar) and two for each line buffer at the
-top (the macro and its collar). The kit's cell latches ``GATE`` and ``SCE`` while ``clk`` is low, so a cycle
-asks for a pulse when the wrapper's ``enable`` or ``test_enable`` is high, or its ``rst_n`` low, as ``clk``
-rises. From the first falling edge of ``clk`` on, the check requires a ``gclk`` pulse in exactly those
+top (the macro and its collar). The 160 MHz grade adds a 41st at the top, on the readout's output register
+(``u_readout.u_out_fifo.u_gate_out``). The kit's cell latches ``GATE`` and ``SCE`` while ``clk`` is low, so a
+cycle asks for a pulse when the wrapper's ``enable`` or ``test_enable`` is high, or its ``rst_n`` low, as
+``clk`` rises. From the first falling edge of ``clk`` on, the check requires a ``gclk`` pulse in exactly those
 cycles. The first mismatch ends the run with ``BENCH FAIL`` and names the gate, for example::
 
    ERROR at 264.254 ns: clock gate cdec_tb.dut.u_part0.u_gate_coef0.u_gate_check: gclk pulsed with enable, test_enable and reset all off
@@ -185,6 +186,8 @@ design and its design check rejects the ``bind``. Sign-off's gate-level and muta
 gates either, since a netlist has no ``cdec_clock_gate`` and the mutant runs flatten the design. The check
 therefore runs wherever the bench script builds the bench on RTL: ``make check-clock-gates`` runs all twelve
 runs on release 1.1's RTL in CI and among ``make signoff``'s own checks, and CI's two-lane build has it too.
+The grade's RTL is checked with ``make check-clock-gates CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl``,
+and its two-lane build by ``tests/two_lane/run.sh`` with ``RTL_DIR=build/g160/rtl``.
 Sign-off's faults check applies the clock-gate mutant as a patch (fault ``clock_gate_reset_inverted`` of the
 partition) and requires ``check-clock-gates`` to fail on it. We also saw the check fail on the same gate stuck
 open (the message above) and on the patch of ``check-random-start``'s fault target, which shuts every gate in
@@ -243,6 +246,11 @@ top        27 of 30 caught  18 of 20 caught   ``bist_ren`` of line buffer 0, ``A
                                               clock gate of coefficient memory 0 in partition 2, bit 4 of
                                               the BIST timer
 =========  ===============  ================  ============================================================
+
+The 160 MHz grade's RTL, with its gated output register, gave the same figures and the same survivors in the
+mutant runs of its own sign-off configurations. Two mutants of the draw fell in the output stage, ``!filled``
+stuck at 0 in the FIFO's ``empty`` (caught by bist_busy) and ``skid_full || filled`` stuck at 0 in
+``advance``, the gate's enable (caught by reset_ring). None survived.
 
 .. list-table::
    :header-rows: 1

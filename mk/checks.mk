@@ -4,10 +4,12 @@ FLOW_RESULTS = $(ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 CHECKS_OUT := $(ROOT)/build/checks
 
 # Inputs, to be pointed at the final databases and netlists once they exist. The RTL and the
-# synthesized netlists are release 1.1's, the released RTL with the ECO's patch.
+# synthesized netlists are release 1.1's, the released RTL with the ECO's patch. CHECK_RTL_TARGET makes
+# CHECK_RTL (g160-rtl with CHECK_RTL=build/g160/rtl for the 160 MHz grade).
 SCAN_PART_ODB ?= $(call FLOW_RESULTS,cdec_part)/3_place.odb
 SCAN_TOP_ODB ?= $(call FLOW_RESULTS,cdec_top)/3_place.odb
 CHECK_RTL ?= $(ROOT)/build/eco/rtl
+CHECK_RTL_TARGET ?= eco-rtl
 XPROP_RTL ?= $(CHECK_RTL)
 LATENCY_NETLIST ?= $(ROOT)/build/eco/cdec_part/synth/cdec_part.v
 BIST_TOP_NETLIST ?= $(ROOT)/build/eco/cdec_top/synth/cdec_top.v
@@ -33,14 +35,14 @@ check-scan:
 check-scan-fault:
 	$(ROOT)/checks/scan/fault.sh $(SCAN_PART_ODB) $(CHECKS_OUT)/scan_fault
 
-check-xprop: eco-rtl
+check-xprop: $(CHECK_RTL_TARGET)
 	$(ROOT)/checks/xprop/run.sh $(XPROP_RTL) $(CHECKS_OUT)/xprop
 
 check-xprop-fault:
 	$(ROOT)/checks/xprop/fault.sh $(CHECKS_OUT)/xprop_fault
 
 # Four gain lanes and two on the RTL, then the netlist (LATENCY_NETLIST= leaves it out)
-check-latency: eco-rtl
+check-latency: $(CHECK_RTL_TARGET)
 	RTL_DIR=$(CHECK_RTL) $(ROOT)/checks/latency/run.sh "" $(CHECKS_OUT)/latency_rtl
 	RTL_DIR=$(CHECK_RTL) $(ROOT)/checks/latency/run.sh "" $(CHECKS_OUT)/latency_two_lanes +define+CDEC_GAIN_LANES=2
 	$(if $(LATENCY_NETLIST),RTL_DIR=$(CHECK_RTL) $(ROOT)/checks/latency/run.sh $(LATENCY_NETLIST) $(CHECKS_OUT)/latency_netlist)
@@ -55,7 +57,7 @@ check-bist-netlist-fault:
 	$(ROOT)/checks/bist/fault.sh $(BIST_TOP_NETLIST) $(BIST_PART_NETLIST) $(CHECKS_OUT)/bist_fault
 
 # The bench from random starts on the RTL and the synthesized netlists (start 2 and all ones always run)
-check-random-start: eco-rtl
+check-random-start: $(CHECK_RTL_TARGET)
 	$(ROOT)/checks/random_start/run.sh --rtl $(CHECK_RTL) --seeds $(RANDOM_START_SEEDS) --netlist-seeds $(RANDOM_START_NETLIST_SEEDS) \
 	  --tests "$(RANDOM_START_TESTS)" --jobs $(RANDOM_START_JOBS) \
 	  --netlists $(RANDOM_START_TOP_NETLIST) $(RANDOM_START_PART_NETLIST) $(CHECKS_OUT)/random_start
@@ -67,5 +69,5 @@ check-random-start-fault:
 
 # Every run of the bench on the RTL with each clock gate's pulses checked against its enable, test
 # enable and reset, which sign-off's bench may not look at
-check-clock-gates: eco-rtl
+check-clock-gates: $(CHECK_RTL_TARGET)
 	BUILD_DIR=$(CHECKS_OUT)/clock_gates RTL_DIR=$(CHECK_RTL) $(ROOT)/tests/bench/run.sh

@@ -3,9 +3,9 @@
 PLACED_PART := $(call results,cdec_part)/3_place.odb
 CI_OUT := $(ROOT)/build/ci
 
-.PHONY: ci ci-model ci-bench ci-part-flow ci-floorplan ci-early ci-two-lane
+.PHONY: ci ci-model ci-bench ci-part-flow ci-floorplan ci-early ci-two-lane ci-bench-g160 ci-two-lane-g160 ci-clock-gates-g160
 
-ci: ci-model ci-two-lane ci-bench check-clock-gates ci-part-flow ci-floorplan ci-early
+ci: ci-model ci-two-lane ci-bench check-clock-gates ci-two-lane-g160 ci-bench-g160 ci-clock-gates-g160 ci-part-flow ci-floorplan ci-early
 	@echo "ci: all checks passed"
 
 ci-model:
@@ -14,6 +14,17 @@ ci-model:
 
 ci-two-lane: eco-rtl
 	RTL_DIR=$(ECO_RTL) tests/two_lane/run.sh
+
+# The 160 MHz grade's RTL, release 1.1's with the grade's patches, at 6.25 ns
+ci-two-lane-g160: g160-rtl
+	BUILD_DIR=$(G160)/two_lane RTL_DIR=$(G160_RTL) tests/two_lane/run.sh
+
+ci-clock-gates-g160:
+	$(MAKE) --no-print-directory check-clock-gates CHECK_RTL_TARGET=g160-rtl CHECK_RTL=$(G160_RTL) CHECKS_OUT=$(G160)/checks
+
+ci-bench-g160: g160-rtl
+	signoff run signoff/cdec_part_g160.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/part_g160_function -j 4
+	signoff run signoff/cdec_top_g160.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_g160_function -j 4
 
 # The bench and its checks read release 1.1's RTL, the released RTL with the ECO's patch
 ci-bench: eco-rtl

@@ -72,3 +72,56 @@ g160-estimate:
 	  --part-netlist $(G160_ESTIMATE)/cdec_part/layout/final.v --top-parasitics $(G160_ESTIMATE)/cdec_top/parasitics \
 	  --part-parasitics $(G160_ESTIMATE)/cdec_part/parasitics --sdc flow/sdc/cdec_top.sdc --part-sdc flow/sdc/cdec_part.sdc \
 	  --modes func mbist --corners slow fast --paths 40 --out $(G160_ESTIMATE)/flat | grep "setup\|hold" | grep -v "^ " || true
+
+# Sign-off of the grade: both levels built, the partition signed off beside the top's build, then the
+# top, the project's own checks on the final layouts and netlists, and the physical checks. Every step
+# after the partition's build runs even when an earlier one failed, and the target fails at the end.
+G160_SIGNED := $(G160)/signoff
+G160_PART := $(call G160_RESULTS,cdec_part)
+G160_TOP := $(call G160_RESULTS,cdec_top)
+
+.PHONY: g160-signoff g160-signoff-part g160-signoff-top g160-checks g160-physical
+
+g160-signoff:
+	@$(MAKE) --no-print-directory g160-part-build || { echo "FAIL g160-signoff: cdec_part did not build"; exit 1; }; \
+	failed=""; \
+	mkdir -p $(G160_SIGNED); \
+	$(MAKE) --no-print-directory g160-signoff-part > $(G160_SIGNED)/signoff-part.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory g160-top-build || failed="$$failed g160-top-build"; \
+	wait $$part || failed="$$failed g160-signoff-part"; \
+	tail -3 $(G160_SIGNED)/signoff-part.log; \
+	for step in g160-signoff-top g160-checks g160-physical; do \
+	  echo "g160-signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL g160-signoff:$$failed"; exit 1; fi; \
+	echo "PASS g160-signoff"
+
+g160-signoff-part:
+	python3 $(ROOT)/model/gen_cases.py --root $(ROOT)/build/rebuilt
+	signoff run signoff/cdec_part_g160.toml --out $(G160_SIGNED)/cdec_part -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+g160-signoff-top:
+	signoff run signoff/cdec_top_g160.toml --out $(G160_SIGNED)/cdec_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The own checks read the grade's RTL, its synthesized netlists and its final layouts
+G160_CHECK_INPUTS = CHECKS_OUT=$(G160)/checks CHECK_RTL=$(G160_RTL) CHECK_RTL_TARGET=g160-rtl \
+	SCAN_PART_ODB=$(G160_PART)/6_final.odb SCAN_TOP_ODB=$(G160_TOP)/6_final.odb \
+	LATENCY_NETLIST=$(G160_SIGNED)/cdec_part/layout/final.v \
+	BIST_TOP_NETLIST=$(G160_SIGNED)/cdec_top/layout/final.v BIST_PART_NETLIST=$(G160_SIGNED)/cdec_part/layout/final.v \
+	RANDOM_START_TOP_NETLIST=$(G160)/flow/cdec_top/synth/cdec_top.v \
+	RANDOM_START_PART_NETLIST=$(G160)/flow/cdec_part/synth/cdec_part.v
+
+g160-checks:
+	@failed=""; for check in check-all check-bist-netlist-fault; do \
+	  $(MAKE) --no-print-directory $$check $(G160_CHECK_INPUTS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL g160-checks:$$failed"; exit 1; fi
+
+# GRADE=g160 sets CLK_PERIOD, which the constraints of the flat timing check read
+G160_PHYSICAL_INPUTS = GRADE=g160 CHECK_STAGE=final PHYS_OUT=$(G160)/checks_phys \
+	PART_RESULTS=$(G160_PART) TOP_RESULTS=$(G160_TOP) \
+	PART_SIGNOFF=$(G160_SIGNED)/cdec_part TOP_SIGNOFF=$(G160_SIGNED)/cdec_top
+
+g160-physical:
+	$(MAKE) --no-print-directory check-physical $(G160_PHYSICAL_INPUTS)
