@@ -149,9 +149,11 @@ check-em:
 # The sample currents load every layer to 90% of its limit, and one layer to 110%. The stray case adds the
 # VDD sample's Metal1 wire and Via1 rows to VSS, where they lie on no shape of the net. The join cases put
 # rail current into a cell's pin finger, alone at 110% of the rail's limit, and at 60% and 45% beside a rail
-# segment that carries as much. The finger cases judge each cell's own current in its narrowest Metal1
-# supply-pin shape: the partition's sign-off power four times over, and one cell's power set to fill its
-# shape to 110% and to 90% of the limit.
+# segment that carries as much. The crossing cases run from one cell's pin shape across the rail into the
+# pin shape of a cell in the next row, and the along cases run along the rail inside a touching pin shape,
+# each at 110% and at 90% of the rail's limit. The finger cases judge each cell's own current in its
+# narrowest Metal1 supply-pin shape: the partition's sign-off power four times over, and one cell's power
+# set to fill its shape to 110% and to 90% of the limit.
 check-em-fault:
 	mkdir -p $(PHYS_OUT)/faults/em/part_stray
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/part
@@ -164,6 +166,10 @@ check-em-fault:
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over --join 1.1
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel --join 0.6 --parallel
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_within --join 0.45 --parallel
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/cross_over --cross 1.1
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/cross_within --cross 0.9
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/along_over --along 1.1
+	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/along_within --along 0.9
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_scaled --power $(EM_PART_POWER) --power-scale 4
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_over --power $(EM_PART_POWER) --hot 1.1
 	$(PHYS_PYTHON) $(PHYS)/em_sample.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_within --power $(EM_PART_POWER) --hot 0.9
@@ -182,6 +188,14 @@ check-em-fault:
 	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_over $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
 	$(EXPECT) em-join-parallel fail "VDD Metal1: worst 0.72 mA/um" -- \
 	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/join_parallel $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
+	$(EXPECT) em-cross-within pass "" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/cross_within $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
+	$(EXPECT) em-cross-over fail "VDD Metal1: worst 0.66 mA/um" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/cross_over $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
+	$(EXPECT) em-along-within pass "" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/along_within $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
+	$(EXPECT) em-along-over fail "VDD Metal1: worst 0.66 mA/um" -- \
+	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/along_over $(TECH_LEF) --power $(EM_PART_POWER) --level cdec_part
 	$(EXPECT) em-fingers-scaled fail "VDD cell fingers: worst .*, [1-9][0-9]* of [0-9]+ over" -- \
 	  $(PHYS_PYTHON) $(PHYS)/em.py $(PART_ODB) $(PHYS_OUT)/faults/em/fingers_scaled $(TECH_LEF) \
 	  --power $(PHYS_OUT)/faults/em/fingers_scaled/instances.tsv --level cdec_part

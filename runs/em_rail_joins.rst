@@ -63,3 +63,43 @@ partition  VSS   23%                    16%
 
 Every other layer and via reads as before. The top's worst VSS segment under the new rule is at
 (730.27, 608.97) um.
+
+Across and along the rail
+-------------------------
+
+On release 1.2's own sign-off currents the rule above still judged two kinds of rail current at a pin
+shape's width. The top's worst VSS segment, (730.27, 608.97)-(730.39, 608.25), runs from the finger of
+``FILLER_160_1495`` (``sg13g2_decap_8``) straight across the rail at y = 608.58 into the finger of
+``wire781`` (``sg13g2_buf_8``) in the next row. Neither end lies on the rail, so it was judged at the
+0.26 um finger and read 52%, although both cells draw 0.8 nW and the 108.7 uA are rail current. The
+worst VDD segment (4702.74, 672.17) is the same case. The solver also puts the node of a merged strip at
+the strip's centre, so where a wide pin shape hangs off the rail the rail's own current runs beside it.
+A run of ``sg13g2_decap_8`` cells below the VSS rail at y = 601.02 carries 193.1 uA at peak through
+their 0.61 um pin blocks at y = 600.63, which the check read as 40% at the block's width.
+
+``check-em`` now also counts a Metal1 segment as rail current when both of its ends lie in supply-pin
+shapes that touch one rail and it crosses the rail or runs along it, and it adds it to the rail's
+parallel paths as before. A segment that runs down a finger keeps the width rule, since that is the
+cell's own current, which the finger item bounds.
+
+Four new cases of ``make check-em-fault`` build a segment across a partition rail between the pin
+shapes of two cells in neighbouring rows, and one along a rail inside a finger beside it. At 110% of the
+rail's limit each fails (66% of the DC limit) and at 90% each passes (54%). Under the old rule the
+crossing at 90% failed at 91%, judged at the finger's width.
+
+The same databases and currents as the release 1.2 run give:
+
+=========  ====  ==============================  ==============================
+Level      Net   Join rule, Metal1               Across and along, Metal1
+=========  ====  ==============================  ==============================
+top        VDD   41% at (4702.74, 672.17)        41% at (4697.23, 664.24)
+top        VSS   52% at (730.27, 608.97)         55% at (6377.23, 600.63)
+partition  VDD   15% at (1484.39, 370.44)        15% at (1483.13, 369.40)
+partition  VSS   16% at (1132.11, 381.78)        16% at (1132.11, 381.78)
+=========  ====  ==============================  ==============================
+
+The crossing segment at (730.27, 608.97) now reads 31%. With the crossing case alone the top read 48%
+(VSS, a rail segment at (5543.48, 571.16)) and 38% (VDD), so the case along the rail sets the new
+figure. Every other layer reads as before, and both levels pass. At 160 MHz, with 8/7 of the current,
+the top's VSS figure would be 63% on release 1.2's grid, so the grade's band grid is changed (run record
+160 MHz grade: band supply grid).

@@ -177,6 +177,28 @@ class Shapes:
         rail, other = (first, end) if first is not None else (second, start)
         return rail if any(touching(box, rail) for box in self.holding(layer, other)) else None
 
+    def rail_through(self, layer, start, end):
+        """The rail of a segment between two pin shapes that touch it, across the rail or along it, or None."""
+        # The solver merges a rail with the pin shapes that touch it and puts each strip's node at the centre of
+        # the merged strip, so beside a wide pin shape the rail's own current runs off the rail. It also joins
+        # the fingers of cells in neighbouring rows straight across the rail that they share.
+        held = self.holding(layer, start)
+        seen = []
+        for box in held:
+            for key in tiles((box[0] - 1, box[1] - 1, box[2] + 1, box[3] + 1)):
+                for rail in self.rails.get((layer, key), []):
+                    if rail in seen:
+                        continue
+                    seen.append(rail)
+                    across = 1 if rail[2] - rail[0] >= rail[3] - rail[1] else 0
+                    along = abs(end[across] - start[across]) < abs(end[1 - across] - start[1 - across])
+                    if not (along or crosses(start, end, rail)):
+                        continue
+                    if any(touching(shape, rail) for shape in held) \
+                            and any(touching(shape, rail) for shape in self.holding(layer, end)):
+                        return rail
+        return None
+
     def via(self, cut, start, end):
         """Via of the cut between the two nodes, preferring one that holds a node, or None."""
         low = (min(start[0], end[0]), min(start[1], end[1]))
@@ -202,6 +224,23 @@ def narrow_side(box):
 def touching(first, second, slack=1):
     return (first[0] - slack <= second[2] and second[0] - slack <= first[2]
             and first[1] - slack <= second[3] and second[1] - slack <= first[3])
+
+
+def crosses(start, end, box, slack=1):
+    """Whether the straight path from start to end passes over the box."""
+    low, high = 0.0, 1.0
+    for axis in (0, 1):
+        step = end[axis] - start[axis]
+        near, far = box[axis] - slack - start[axis], box[axis + 2] + slack - start[axis]
+        if step == 0:
+            if near > 0 or far < 0:
+                return False
+            continue
+        first, second = sorted((near / step, far / step))
+        low, high = max(low, first), min(high, second)
+        if low > high:
+            return False
+    return True
 
 
 def judge_net(name):
@@ -243,7 +282,7 @@ def judge_net(name):
                 return
             rows += 1
             if lower == upper:
-                rail = shapes.rail_join(lower, start, end)
+                rail = shapes.rail_join(lower, start, end) or shapes.rail_through(lower, start, end)
                 if rail is not None:
                     bands[lower, rail].append((min(start[0], end[0]), max(start[0], end[0]), milliamperes, start))
                     continue
@@ -295,9 +334,9 @@ def rail_current(layer, rail, segments):
     centre, and joins all pin shapes of one cell through an ideal terminal node. So rail current can leave the
     rail through a pin finger and come back through another pin of the same cell, and a segment from the rail
     into a finger then carries rail current, which in the metal stays in the rail. Every segment that lies on
-    the rail or joins it to a touching pin shape is therefore counted as rail current: at the segment's
-    middle, the currents of all such segments that span that point are added (parallel paths add), and the sum
-    is judged at the rail's width."""
+    the rail, joins it to a touching pin shape, or runs between two such shapes across the rail or along it is
+    therefore counted as rail current: at the segment's middle, the currents of all such segments that span
+    that point are added (parallel paths add), and the sum is judged at the rail's width."""
     width = narrow_side(rail) / microns
     spans = [(low, high, current) for low, high, current, _ in segments if high > low]
     starts = sorted((low, current) for low, high, current in spans)

@@ -1,6 +1,7 @@
 # Small current files for the EM check's own test, one segment a layer on real straps and vias.
 # Run as: openroad -python checks/physical/em_sample.py ODB OUT_DIR [--load 0.9] [--over LAYER] [--power INSTANCES_TSV]
 import argparse
+import bisect
 import csv
 import os
 
@@ -23,6 +24,12 @@ parser.add_argument("--join", type=float, default=0.0,
                          "limit at the rail's width")
 parser.add_argument("--parallel", action="store_true",
                     help="with --join, add a rail segment at the same current that spans the join's middle")
+parser.add_argument("--cross", type=float, default=0.0,
+                    help="add a Metal1 segment across a row rail between the pin shapes of two cells in neighbouring "
+                         "rows that touch it, at this share of the limit at the rail's width")
+parser.add_argument("--along", type=float, default=0.0,
+                    help="add a Metal1 segment along a row rail inside a touching cell pin shape, off the rail, at this "
+                         "share of the limit at the rail's width")
 parser.add_argument("--volts", type=float, default=1.2, help="supply written into the solver logs that stand beside the currents")
 parser.add_argument("--power", default="", help="per-instance power file copied into OUT_DIR")
 parser.add_argument("--power-scale", type=float, default=1.0, help="factor on every power figure of the copy")
@@ -45,10 +52,8 @@ def amperes(layer, size):
     return share * LIMITS[layer] * size / SCALE / 1e3
 
 
-def rail_and_finger(net):
-    """A follow-pin rail of the net, and a supply-pin shape of a cell that touches it and reaches beyond it."""
-    rails = [box for swire in net.getSWires() for box in swire.getWires()
-             if not box.isVia() and str(box.getWireShapeType()) == "FOLLOWPIN"]
+def pin_shapes(net):
+    """Metal1 supply-pin shapes of the net's cells, in die coordinates."""
     for term in net.getITerms():
         transform = term.getInst().getTransform()
         for pin in term.getMTerm().getMPins():
@@ -58,12 +63,53 @@ def rail_and_finger(net):
                 low, high = odb.Point(geometry.xMin(), geometry.yMin()), odb.Point(geometry.xMax(), geometry.yMax())
                 transform.apply(low)
                 transform.apply(high)
-                box = (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
-                for rail in rails:
-                    if (rail.xMin() < box[0] and box[2] < rail.xMax() and box[1] <= rail.yMax() and rail.yMin() <= box[3]
-                            and (box[3] > rail.yMax() + microns or box[1] < rail.yMin() - microns)):
-                        return rail, box
+                yield min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y())
+
+
+def rail_and_finger(net):
+    """A follow-pin rail of the net, and a supply-pin shape of a cell that touches it and reaches beyond it."""
+    rails = [box for swire in net.getSWires() for box in swire.getWires()
+             if not box.isVia() and str(box.getWireShapeType()) == "FOLLOWPIN"]
+    for box in pin_shapes(net):
+        for rail in rails:
+            if (rail.xMin() < box[0] and box[2] < rail.xMax() and box[1] <= rail.yMax() and rail.yMin() <= box[3]
+                    and (box[3] > rail.yMax() + microns or box[1] < rail.yMin() - microns)):
+                return rail, box
     raise SystemExit(f"em_sample: no cell pin finger on a rail of {net.getName()}")
+
+
+def crossing_pair(net, avoid):
+    """A follow-pin rail of the net other than avoid, and the closest pair of pin shapes that touch it, one reaching
+    above it and one below."""
+    rails = [box for swire in net.getSWires() for box in swire.getWires()
+             if not box.isVia() and str(box.getWireShapeType()) == "FOLLOWPIN"
+             and (box.xMin(), box.yMin(), box.xMax(), box.yMax()) != avoid]
+    rows = sorted({(rail.yMin(), rail.yMax()) for rail in rails})
+    tops = [high for low, high in rows]
+    sides = {}
+    for box in pin_shapes(net):
+        for low, high in rows[bisect.bisect_left(tops, box[1]):]:
+            if low > box[3]:
+                break
+            if box[3] > high + microns // 2 and box[1] >= low:
+                sides.setdefault((low, high, "above"), []).append(box)
+            elif box[1] < low - microns // 2 and box[3] <= high:
+                sides.setdefault((low, high, "below"), []).append(box)
+    best = None
+    for low, high in rows:
+        for top in sides.get((low, high, "above"), []):
+            for bottom in sides.get((low, high, "below"), []):
+                distance = abs((top[0] + top[2]) - (bottom[0] + bottom[2])) / 2
+                if best is not None and distance >= best[0]:
+                    continue
+                for rail in rails:
+                    if (rail.yMin(), rail.yMax()) == (low, high) and rail.xMin() < min(top[0], bottom[0]) \
+                            and max(top[2], bottom[2]) < rail.xMax():
+                        best = distance, rail, top, bottom
+                        break
+    if best is None:
+        raise SystemExit(f"em_sample: no pair of cell pin shapes across a rail of {net.getName()}")
+    return best[1:]
 
 
 for name in args.nets:
@@ -107,6 +153,22 @@ for name in args.nets:
             writer.writerow(["Metal1", f"{x + 0.1:.3f}", f"{y:.3f}", "Metal1", f"{x:.3f}", f"{y_finger:.3f}", f"{current:.6e}"])
             if args.parallel:
                 writer.writerow(["Metal1", f"{x - 1.0:.3f}", f"{y:.3f}", "Metal1", f"{x + 1.0:.3f}", f"{y:.3f}", f"{current:.6e}"])
+        if args.cross:
+            sample = wires.get("Metal1")
+            avoid = sample and (sample.xMin(), sample.yMin(), sample.xMax(), sample.yMax())
+            rail, top, bottom = crossing_pair(block.findNet(name), avoid)
+            current = args.cross * LIMITS["Metal1"] * rail.getDY() / microns / SCALE / 1e3
+            points = ((top[0] + top[2]) / 2, (top[3] + rail.yMax()) / 2, (bottom[0] + bottom[2]) / 2, (bottom[1] + rail.yMin()) / 2)
+            writer.writerow(["Metal1", f"{points[0] / microns:.3f}", f"{points[1] / microns:.3f}",
+                             "Metal1", f"{points[2] / microns:.3f}", f"{points[3] / microns:.3f}", f"{current:.6e}"])
+        if args.along:
+            rail, finger = rail_and_finger(block.findNet(name))
+            outside = finger[3] if finger[3] > rail.yMax() else finger[1]
+            y_finger = (outside + (rail.yMax() if outside > rail.yMax() else rail.yMin())) / 2 / microns
+            quarter = (finger[2] - finger[0]) / 4 / microns
+            x = (finger[0] + finger[2]) / 2 / microns
+            current = args.along * LIMITS["Metal1"] * rail.getDY() / microns / SCALE / 1e3
+            writer.writerow(["Metal1", f"{x - quarter:.3f}", f"{y_finger:.3f}", "Metal1", f"{x + quarter:.3f}", f"{y_finger:.3f}", f"{current:.6e}"])
     with open(os.path.join(args.out, f"{name}.log"), "w") as stream:
         volts = args.volts if block.findNet(name).getSigType() == "POWER" else 0.0
         stream.write(f"Net              : {name}\nSupply voltage   : {volts:.2e} V\n")

@@ -75,4 +75,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # read has one buffer delay more of the 6.25 ns period.
 ifeq ($(GRADE),g160)
 export MACRO_CLOCK_LEAD = 1
+export TOP_BAND_BUSES = VSS 76 VDD 91 VDD 108 VSS 123
 endif

@@ -145,6 +145,18 @@ foreach centre [lsort -integer [dict get $stubs VSS]] {
 draw VDD $x $edge_vdd_y $row_ux [expr {$edge_vdd_y + $bus_width}]
 draw VSS $row_lx $edge_vss_y $row_ux [expr {$edge_vss_y + $bus_width}]
 
+# Strip buses
+# A grade may add 10 um buses along the whole partition row in the logic strip, each given as a
+# net and the height of its lower edge above the partitions in um (TOP_BAND_BUSES). They cross
+# every band strap with TopVia2 and so hold the straps together at those heights. Without them
+# the strip's rails carry the sideways current between neighbouring straps.
+if {[info exists ::env(TOP_BAND_BUSES)]} {
+  foreach {net_name height} $::env(TOP_BAND_BUSES) {
+    set bus_y [expr {$pin_uy + [ord::microns_to_dbu $height]}]
+    draw $net_name $row_lx $bus_y $row_ux [expr {$bus_y + $bus_width}]
+  }
+}
+
 # Stubs up to the edge buses
 foreach net_name {VSS VDD} bottom [list $vss_bus_y $vdd_bus_y] top [list $edge_vss_y $edge_vdd_y] {
   foreach centre [dict get $stubs $net_name] {
