@@ -848,3 +848,85 @@ column interface. The metal-only ECO drill builds it from spares alone on releas
 same clusters, and takes ten cells of clusters 04 and 13 in the partition's channel (run record Metal-only
 ECO drill). The column interface sits at the south end of the channel, where no tile has enough logic
 for a cluster, so its cones reach 90 to 194 um up to those clusters.
+
+The 160 MHz grade
+-----------------
+
+The 160 MHz grade is the same block for a faster row rate: 6.25 ns instead of 7.1428 ns, which gives
+2,404 rows/s at the same 66,560 cycles a row. The sensor, the column pitch, the neighbours and the chip's
+supply stay, so every other part of this specification stands for the grade: the port budgets in ns, the
+partition latency of 10 cycles (14 with two gain lanes), the outline, the pin orders, the taps, the IR and
+EM limits, the trunk rule, the scan chains, BIST, the cell estimates and the spare clusters. Release 1.2
+stays the 140 MHz grade's hand-off and is built as before.
+
+The grade is rebuilt from its own RTL, which is release 1.1's with the grade's patches (``eco/g160/``),
+into build folders of its own (``build/g160``). Every flow target of this document runs for the grade with
+``GRADE=g160``, which sets the period and the grade's settings below. ``make g160-signoff`` builds and signs
+off both levels, and its sign-off configurations are ``signoff/cdec_part_g160.toml`` and
+``signoff/cdec_top_g160.toml``.
+
+Where 6.25 ns binds
+~~~~~~~~~~~~~~~~~~~
+
+Before building, we timed release 1.2's final layouts of both levels with the grade's constraints (run
+record Estimate of the 160 MHz grade on release 1.2's layouts). One path class fails at each level, and a
+few more come within 0.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Class
+     - Release 1.2 at 6.25 ns
+     - Fix in the grade
+   * - top: ``m_axis_tready`` to the output register's 66 load muxes
+     - -0.591 ns, 63 endpoints
+     - restructure within the output stage: the output register is clocked through a gate enabled by its
+       load condition, so ``m_axis_tready`` reaches one gate enable and two flip-flops
+   * - partition: last chain flop to ``scan_out[0]`` in func (15% of the period plus 3.5 ns)
+     - -0.002 ns, 1 endpoint
+     - sizing and buffering by the flow's repair at 6.25 ns, the chain still stitched by location
+   * - partition: accumulator and coefficient memories to their capture flops
+     - +0.117 to +0.204 ns
+     - useful skew: the macros' clock pins are fed one tree stage above their capture flops' leaves
+   * - top: line buffers to their read registers
+     - +0.147 ns
+     - the same useful skew at the top
+   * - partition: lane sum to the first multiply stage (17 to 19 gates, all cell delay)
+     - +0.181 ns
+     - placement and sizing at 6.25 ns; the gain lane's stages may trade logic if it binds
+   * - top: readout pipe to the line-buffer collars' compare (0.4 ns of wire)
+     - +0.221 ns
+     - placement and repair at 6.25 ns
+
+No path inside a partition fails when the two levels are timed flat, and hold does not depend on the
+period.
+
+Output register
+~~~~~~~~~~~~~~~
+
+In the grade the output register's 66 beat bits (``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``) are
+clocked through a clock gate, ``u_readout.u_out_fifo.u_gate_out``, whose enable is the register's load
+condition::
+
+   advance = (skid_full || filled) && (!m_axis_tvalid || m_axis_tready)
+
+The bits load from the skid register if it is full and from the FIFO's oldest entry otherwise, on every edge
+that the gate lets through, so their data inputs no longer depend on ``m_axis_tready``. That input arrives
+3.6 ns into a 6.25 ns cycle, and with a load mux on each bit it had to reach 66 of them through a hold
+delay cell and a six-deep buffer tree. Behind the gate it reaches the gate's enable and two flip-flops,
+``skid_full`` and ``m_axis_tvalid``. ``m_axis_tvalid`` stays on ``clk``, because it also falls when a beat
+is taken and no other follows, which is a cycle with no load. Like every other gate this one is open while
+its reset is asserted and while ``test_mode`` is high. The stream is the same as release 1.2's in every
+cycle (run record Output register of the 160 MHz grade).
+
+Memory reads at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read takes 5.56 ns from clock to ``DOUT`` with the derate and the capture flop (a scan flop) needs
+0.32 ns of setup, which leaves 0.17 ns of the 6.05 ns for the ``DOUT`` wire and skew. The tree builder
+clocks a macro beside its capture flops, and release 1.2's layout had the flops 0.16 ns early. In the grade
+each macro port's clock buffer is fed one tree stage above the leaf that drives its capture flops
+(``MACRO_CLOCK_LEAD``), so the macro clocks about one buffer delay (0.13 to 0.16 ns) before the flops. The
+macros' address and data inputs have several ns of setup to spare, and their hold, which needs about 1 ns
+at the slow corner, gains the same amount. The line buffers at the top are clocked the same way.

@@ -137,3 +137,67 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the ring_clk flops to the clk flops"
+
+# Faults of the project's own checks, on the grade's layout, netlists and RTL
+# The scan check takes the partition alone (a top database of ""), since the top builds beside this run.
+[[fault]]
+name = "scan_enable_lost"
+build = "FAULT=enable ODB=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"' CHECKS_OUT=build/g160/checks"
+says = "chain  2: FAIL, pattern never arrives intact"
+needs = ["build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "scan_flop_bypassed"
+build = "FAULT=skip ODB=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"' CHECKS_OUT=build/g160/checks"
+says = "cdec_part chains do not trace"
+needs = ["build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "scan_spare_off_chain"
+build = "FAULT=spare ODB=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb OUT=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb openroad -no_init -exit checks/scan/fault.tcl"
+command = "make check-scan SCAN_PART_ODB=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb SCAN_TOP_ODB='\"\"' CHECKS_OUT=build/g160/checks"
+says = "scan flops on no chain, first spare_00_flop0"
+needs = ["build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "xprop_unreset_tuser"
+patch = "tests/faults/unreset_tuser.patch"
+command = "make check-xprop CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
+says = "m_axis_tuser is 000000000000000X"
+
+[[fault]]
+name = "latency_late_result"
+build = "python3 tests/faults/late_result.py build/g160/flow/cdec_part/synth/cdec_part.v"
+command = "make check-latency CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks LATENCY_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
+says = "latency 11 cycles, expected 10"
+needs = ["build/g160/flow/cdec_part/synth/cdec_part.v"]
+
+[[fault]]
+name = "bist_open_dout"
+build = "python3 tests/faults/open_dout.py build/g160/flow/cdec_part/synth/cdec_part.v"
+command = "make check-bist-netlist CHECKS_OUT=build/g160/checks BIST_TOP_NETLIST=build/g160/flow/cdec_top/synth/cdec_top.v BIST_PART_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
+says = "macros failing 88880"
+needs = ["build/g160/flow/cdec_part/synth/cdec_part.v", "build/g160/flow/cdec_top/synth/cdec_top.v"]
+
+# Both netlists are synthesized again from the patched copy of the RTL
+[[fault]]
+name = "random_start_gate_shut"
+patch = "tests/faults/clock_gate_shut_in_reset.patch"
+build = "make g160-rtl && make GRADE=g160 part-synth top-synth"
+command = "make check-random-start RANDOM_START_JOBS=4 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks RANDOM_START_TOP_NETLIST=build/g160/flow/cdec_top/synth/cdec_top.v RANDOM_START_PART_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
+says = "runs fail: rtl:"
+needs = ["build/g160/flow/cdec_part/synth/cdec_part.v", "build/g160/flow/cdec_top/synth/cdec_top.v"]
+
+# Sign-off's surviving mutant of the clock gate of coefficient memory 0, which only the clock gate check sees
+[[fault]]
+name = "clock_gate_reset_inverted"
+patch = "tests/faults/clock_gate_reset_inverted.patch"
+command = "make check-clock-gates CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
+says = "no gclk pulse in a cycle that asked for one"
+
+# Test cases that model/gen_cases.py writes, generated again by make signoff
+[[rebuilt]]
+committed = "tests/cases/*/*"
+built = "build/rebuilt/tests/cases/*/*"

@@ -13,8 +13,8 @@ synth = "build/g160/flow/cdec_top/synth/cdec_top.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# The kit's extra rules are left out at the top, as at a release. With the decap of release 1.2 in the
-# rows, each of its six decks took over an hour flat on the whole top; the partition still runs them.
+# The kit's extra rules are left out at the top, as at a release. With decap in the rows each of its six
+# decks took over an hour flat on release 1.2's top; the partition still runs them.
 [decks]
 extra_rules = false
 
@@ -165,3 +165,41 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the ring_clk flops to the clk flops"
+
+# Faults of the project's own checks, on the grade's layouts
+[[fault]]
+name = "tm2_close_strap"
+build = "$PYTHON_EXE tests/faults/tm2_close_strap.py build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map"
+command = "make check-tm2 GRADE=g160 PHYS_OUT=build/g160/checks_phys PART_RESULTS=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base TOP_RESULTS=build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base PART_SIGNOFF=build/g160/signoff/cdec_part TOP_SIGNOFF=build/g160/signoff/cdec_top"
+says = "closest 4.000 um for 60.0 um"
+needs = ["build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.gds"]
+
+[[fault]]
+name = "trunk_narrow"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb trunk clk --narrow clk"
+command = "make check-trunk GRADE=g160 PHYS_OUT=build/g160/checks_phys PART_RESULTS=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base TOP_RESULTS=build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base PART_SIGNOFF=build/g160/signoff/cdec_part TOP_SIGNOFF=build/g160/signoff/cdec_top"
+says = "FAIL trunk clk top wires: net clk, 1 of 1 segments under 2 times the default width"
+needs = ["build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb", "build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"]
+
+[[fault]]
+name = "channel_wide"
+build = "openroad -python -no_splash -exit checks/physical/odb_damage.py build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb move u_part3 5.0"
+command = "make check-channels GRADE=g160 PHYS_OUT=build/g160/checks_phys PART_RESULTS=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base TOP_RESULTS=build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base PART_SIGNOFF=build/g160/signoff/cdec_part TOP_SIGNOFF=build/g160/signoff/cdec_top"
+says = "FAIL channel u_part2-u_part3:"
+needs = ["build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"]
+
+# Signoff's copies hold no sign-off results (layout/final.v, parasitics), so the flat check reads
+# the flow's final netlists as at CHECK_STAGE=place, without wires and with ideal clocks.
+[[fault]]
+name = "flat_slow_read"
+build = "echo 'set_assigned_delay -cell -from [get_pins u_part2/u_acc_mem0.u_macro/A_CLK] -to [get_pins {u_part2/u_acc_mem0.u_macro/A_DOUT[0]}] 8.0' >> flow/sdc/cdec_top.sdc"
+command = "make check-flat-timing GRADE=g160 PHYS_OUT=build/g160/checks_phys PART_RESULTS=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base TOP_RESULTS=build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base PART_SIGNOFF=build/g160/signoff/cdec_part TOP_SIGNOFF=build/g160/signoff/cdec_top CHECK_STAGE=place PART_FINAL_NETLIST=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v TOP_FINAL_NETLIST=build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"
+says = "1 failing endpoints, u_part2/u_acc_mem0.u_macro/A_DOUT[0] to u_part2/"
+needs = ["build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.v", "build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.v"]
+
+[[fault]]
+name = "clock_balance_slow_tap"
+build = "echo 'set_assigned_delay -cell -from [get_pins clock_trunk_clk_left_east_2/A] -to [get_pins clock_trunk_clk_left_east_2/X] 0.3' >> flow/sdc/cdec_top.sdc"
+command = "make check-clock-balance GRADE=g160 PHYS_OUT=build/g160/checks_phys PART_RESULTS=build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base TOP_RESULTS=build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base PART_SIGNOFF=build/g160/signoff/cdec_part TOP_SIGNOFF=build/g160/signoff/cdec_top"
+says = "FAIL clock-balance clk:"
+needs = ["build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb", "build/g160/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.spef", "build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/cdec_part_slow.lib"]
