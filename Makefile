@@ -24,6 +24,8 @@ PART_RTL_DEPS = $(filter-out $(foreach m,$(TOP_ONLY_RTL),%/$(m).sv),$(wildcard $
 	| $(ROOT)/build/g160/rtl/.patched
 SYNTH_PERIOD_PS := 6250
 export CLK_PERIOD := 6.25
+# Decap before detailed routing, in the flow's routing stage and in the ECO's
+export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 endif
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib

@@ -76,4 +76,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # read has one buffer delay more of the 6.25 ns period.
 ifeq ($(GRADE),g160)
 export MACRO_CLOCK_LEAD = 1
+
+# Spare clusters join at global placement, one on every 170 x 130 um tile whose synthesized
+# cells cover 13% of it and one at the column interface's registers. Decap fills the free
+# rows before detailed routing (DECAP_CELLS, set by the Makefile for the grade).
+export SPARE_PITCH = 170 130 0.13
+export SPARE_CLUSTER_AT = u_col_if.*
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/decap_fill.tcl
 endif

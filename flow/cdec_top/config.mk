@@ -76,4 +76,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ifeq ($(GRADE),g160)
 export MACRO_CLOCK_LEAD = 1
 export TOP_BAND_BUSES = VSS 76 VDD 91 VDD 108 VSS 123
+
+# Spare clusters at global placement on 340 x 130 um tiles with 5% of synthesized cells, and
+# decap before detailed routing
+export SPARE_PITCH = 340 130 0.05
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/decap_fill.tcl
 endif

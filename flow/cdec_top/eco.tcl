@@ -352,6 +352,13 @@ if {[catch {check_placement -verbose} message]} {
 }
 global_connect
 
+# Decap
+# remove_fillers took the decap out with the filler, so a grade that places decap before routing
+# (DECAP_CELLS) puts it back in the free gaps before the ECO's route.
+if {[info exists ::env(DECAP_CELLS)]} {
+  source $::env(PROJECT_ROOT)/flow/lib/decap_fill.tcl
+}
+
 # Wires of the nets whose pins changed or moved
 set spoiled 0
 foreach net [$block getNets] {

@@ -6,26 +6,8 @@ read_db $::env(START_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(PROJECT_ROOT)/flow/eco/apply.tcl
+source $::env(PROJECT_ROOT)/flow/lib/spare_cluster.tcl
 
-# Cluster contents, largest first, as master and name
-set cluster_cells {
-  sg13g2_sdfrbpq_1 flop0
-  sg13g2_sdfrbpq_1 flop1
-  sg13g2_mux2_1 mux0
-  sg13g2_dlygate4sd3_1 delay0
-  sg13g2_dlygate4sd3_1 delay1
-  sg13g2_xor2_1 xor0
-  sg13g2_and2_1 and0
-  sg13g2_or2_1 or0
-  sg13g2_buf_2 buf0
-  sg13g2_nand2_1 nand0
-  sg13g2_nand2_1 nand1
-  sg13g2_nor2_1 nor0
-  sg13g2_nor2_1 nor1
-  sg13g2_inv_2 inv0
-  sg13g2_inv_2 inv1
-}
-set tie_loads 7
 set pitch_x [expr {int($::env(PITCH_X) * $dbu)}]
 set pitch_y [expr {int($::env(PITCH_Y) * $dbu)}]
 set min_share $::env(MIN_LOGIC_SHARE)
@@ -63,45 +45,8 @@ remove_fillers
 set start_cells [llength [$block getInsts]]
 global_route -start_incremental
 
-# Cluster places: the core in tiles of one pitch, a cluster at the centre of the logic of each
-# tile whose logic covers at least MIN_LOGIC_SHARE of it
-set core [$block getCoreArea]
-set columns [expr {int(ceil(double([$core dx]) / $pitch_x))}]
-set tile_rows [expr {int(ceil(double([$core dy]) / $pitch_y))}]
-set logic_area 0.0
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [[$inst getMaster] isPad]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [expr {double([$box getDX]) * [$box getDY]}]
-  set logic_area [expr {$logic_area + $area}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set column [expr {($x - [$core xMin]) / $pitch_x}]
-  set row [expr {($y - [$core yMin]) / $pitch_y}]
-  dict lappend tiles "$column $row" [list $x $y $area]
-}
-set centers {}
-for {set row 0} {$row < $tile_rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    if {![dict exists $tiles "$column $row"]} {
-      continue
-    }
-    set sum 0.0
-    set sx 0.0
-    set sy 0.0
-    foreach cell [dict get $tiles "$column $row"] {
-      lassign $cell x y area
-      set sum [expr {$sum + $area}]
-      set sx [expr {$sx + $x * $area}]
-      set sy [expr {$sy + $y * $area}]
-    }
-    if {$sum >= $min_share * $pitch_x * $pitch_y} {
-      lappend centers [list [expr {int($sx / $sum)}] [expr {int($sy / $sum)}]]
-    }
-  }
-}
+# Cluster places
+lassign [spares::tile_centres $block $pitch_x $pitch_y $min_share] centers logic_area
 puts "spares: [llength $centers] clusters at a pitch of $::env(PITCH_X) by $::env(PITCH_Y) um"
 
 # Free sites of each row: not under a cell, a macro's halo or a hard placement blockage
@@ -200,44 +145,9 @@ proc take_place {width_dbu cx cy} {
   return [list [expr {$x0 + $at * $site}] $y0 $orient $best_distance]
 }
 
-# Nets of the core clock reached through buffers and inverters only, so that no spare flop
-# hangs behind a clock gate
-set clock_nets {}
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  dict set clock_nets [$net getName] $net
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-}
-# Flops with a live reset only, since those without one have RESET_B on a tie cell
-set core_flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    set reset [[$inst findITerm RESET_B] getNet]
-    if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]] || $reset eq "NULL"} {
-      continue
-    }
-    set driver [eco::driver $reset]
-    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    lappend core_flops $inst
-  }
-}
+# Core clock and its flops
+set clock_nets [spares::clock_nets $block]
+set core_flops [spares::core_flops $block $clock_nets]
 
 # A clock leaf or reset branch with room for the cluster's flops within the release ECO's reach,
 # or else a clone of the nearest such net's buffer on the same parent net
@@ -262,36 +172,11 @@ dict for {name net} $clock_nets {
   }
 }
 set leaves [branches $leaves]
-# Reset branches of the core reset that most core flops take, traced back through buffers to its
-# synchronizer, so that a spare flop never takes the raw reset input or another block's reset
-proc reset_root {net} {
-  while {1} {
-    set driver [eco::driver $net]
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-set roots {}
-foreach inst $core_flops {
-  set net [[$inst findITerm RESET_B] getNet]
-  dict set roots [$net getName] [reset_root $net]
-  dict incr root_flops [dict get $roots [$net getName]]
-}
-set core_reset [lindex [lsort -integer -decreasing -stride 2 -index 1 $root_flops] 0]
-puts "spares: core reset from $core_reset, [dict get $root_flops $core_reset] flops"
-set resets {}
-dict for {name root} $roots {
-  if {$root eq $core_reset} {
-    lappend resets [$block findNet $name]
-  }
-}
+
+# Reset branches of the core reset
+lassign [spares::core_reset $core_flops] core_reset reset_flops reset_nets
+puts "spares: core reset from $core_reset, $reset_flops flops"
+set resets [lmap name $reset_nets {$block findNet $name}]
 set resets [branches $resets]
 
 proc branch {branches x y count name} {
@@ -345,8 +230,7 @@ foreach center $centers {
   lassign $center cx cy
   set prefix [format spare_%02d $index]
   set members {}
-  foreach {master name} $cluster_cells {
-    set inst [eco::new_inst $master ${prefix}_$name]
+  foreach inst [spares::add_cluster $block $prefix] {
     set place [take_place [[$inst getMaster] getWidth] $cx $cy]
     if {$place eq {}} {
       utl::error ECO 20 "no free site for [$inst getName]"
@@ -359,23 +243,8 @@ foreach center $centers {
     lappend members $inst
   }
 
-  # Inputs tied low, at most tie_loads pins to a tie cell
-  set pins {}
-  foreach inst $members {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B}} {
-        lappend pins $iterm
-      }
-    }
-  }
-  set tie_index 0
-  for {set first 0} {$first < [llength $pins]} {incr first $tie_loads} {
-    set tie [eco::new_inst sg13g2_tielo ${prefix}_tie$tie_index]
-    set net [eco::new_net ${prefix}_low$tie_index]
-    [$tie findITerm L_LO] connect $net
-    foreach iterm [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
-      $iterm connect $net
-    }
+  # Inputs tied low
+  foreach tie [spares::tie_inputs $block $prefix $members] {
     set place [take_place [[$tie getMaster] getWidth] $cx $cy]
     if {$place eq {}} {
       utl::error ECO 21 "no free site for [$tie getName]"
@@ -385,7 +254,6 @@ foreach center $centers {
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     lappend members $tie
-    incr tie_index
   }
 
   # Flops on a core clock leaf and a core reset branch with room, from the flops nearest
