@@ -918,7 +918,7 @@ delay cell and a six-deep buffer tree. Behind the gate it reaches the gate's ena
 ``skid_full`` and ``m_axis_tvalid``. ``m_axis_tvalid`` stays on ``clk``, because it also falls when a beat
 is taken and no other follows, which is a cycle with no load. Like every other gate this one is open while
 its reset is asserted and while ``test_mode`` is high. The stream is the same as release 1.2's in every
-cycle (run record Output register of the 160 MHz grade).
+cycle (run record 160 MHz grade: clock-gated output register).
 
 Memory reads at 6.25 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -930,3 +930,104 @@ each macro port's clock buffer is fed one tree stage above the leaf that drives 
 (``MACRO_CLOCK_LEAD``), so the macro clocks about one buffer delay (0.13 to 0.16 ns) before the flops. The
 macros' address and data inputs have several ns of setup to spare, and their hold, which needs about 1 ns
 at the slow corner, gains the same amount. The line buffers at the top are clocked the same way.
+
+Band supply grid
+~~~~~~~~~~~~~~~~
+
+At 160 MHz the block draws 8/7 of release 1.2's dynamic current, about 313 mW at peak. On release 1.2's
+top the EM check reads 54.9% (VSS) and 41.0% (VDD) of the LEF's DC limit on Metal1 at 1.25 times peak
+power, so the same grid would read 62.7% and 46.8% at the grade, over our 60%. Every other layer stays
+under 28% at the grade, and the partition's Metal1 under 19%.
+
+The worst segments lie in the band's rails, in rows filled with decap. The IR solver joins all pin shapes
+of a cell through its terminal node, so a row of decap cells, whose pin shapes overlap along the rail,
+conducts sideways almost without resistance and carries tens of times the current that a rail would
+carry at the same voltage gradient. That current grows with the band's sideways gradient between
+neighbouring straps, which is largest at the west end (its piece of the VSS main bus has no tap), at the
+ends of the line buffers and under the main and edge buses near their taps and stubs. The straps'
+pitch does not change it: straps of half the width at half the pitch read the same, and Metal2 over
+the rails reads worse (run record 160 MHz grade: band supply grid).
+
+The grade therefore adds four 10 um TopMetal2 buses along the whole partition row in the logic strip,
+crossing every band strap with TopVia2: VSS at 617.64 um, VDD at 632.64 um, VDD at 649.64 um and VSS at
+664.64 um (lower edges, 76, 91, 108 and 123 um above the partitions). They hold the straps together at
+those heights. Release 1.2's straps, rails, buses, stubs and taps stay as they are, so the only cost is
+8,160 TopVia2 cuts and the four lines, which keep 5 um from each other (TM2.bR). No signal layer is
+touched.
+
+On release 1.2's layout and power the buses bring the top to 42.0% (VSS) and 28.1% (VDD), so we expect
+48.1% and 32.1% at the grade, with TopVia2 at 27.7%. The top's static IR drop at peak falls to 3.58 mV
+(VDD) and 3.22 mV (VSS), or 4.09 mV and 3.68 mV (0.34% and 0.31%) at the grade, within the top's
+9.6 mV. These are estimates until the grade's own power, IR and EM runs.
+
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+The 160 MHz grade is built from its RTL, so its spare clusters and decap go into its own placement and
+routing instead of into a routed database. Each cluster holds the cells of the table in section Spare cluster, tied and named
+in the same way, plus a reset buffer of its own (``spare_NN_reset``, ``sg13g2_buf_4``). The clusters are
+added at the end of global placement, after the scan chains have been stitched and the tie cells shared.
+Every cell of a cluster is set at the cluster's centre, and detailed placement then legalizes the clusters
+together with the logic. In a trial on release 1.0's placed databases, the cells of every cluster ended
+within 33 um of their mean, and legalization moved the partition's other cells by 2.5 um on average
+(2.4 um without the spares).
+
+The centres come from the tile plan above, now applied to the globally placed cells. At that point the
+rows hold only the synthesized cells. The fanout buffers, the clock tree and the hold cells come later, so
+a tile's logic share is lower than in the routed layout (207,948 um2 in a partition and 194,204 um2 at the
+top on release 1.0's netlists, against 243,832 um2 and 274,631 um2 once routed). We lower the shares to
+match, and the tiles that had a cluster in release 1.2 get one again.
+
+=========  ==========  =====  ===================================  =====  ===============
+Level      Pitch (um)  Share  Clusters                             Cells  Area
+=========  ==========  =====  ===================================  =====  ===============
+partition  170 x 130   13%    20 from the tiles, 1 at the column   420    6,439 um2, 2.6%
+                              interface
+top        340 x 130   5%     22 from the tiles                    440    6,746 um2, 2.5%
+=========  ==========  =====  ===================================  =====  ===============
+
+The figures are from the trial on release 1.0's netlists, the area as a share of the routed standard-cell
+area. The grade's own netlists give their own counts.
+
+The column interface gets a cluster of its own. Its registers (``u_col_if``) lie at the south end of the
+spine, beside the ``col_*`` pins, and no tile there has enough logic for a cluster. A cluster is therefore
+placed at the centre of those 44 registers, which the placement script finds by name. In the trial it
+stood at (874, 48) um. Measured along x plus along y, the median register lay 68 um from its nearest
+cluster, and the control registers that release 1.1's change touched (``col_start``, ``col_reset``,
+``col_req``, ``col_phase``) 74 to 106 um, where without that cluster the median register was 211 um away
+and the metal-only drill reached 90 to 194 um up the channel for its spares.
+
+The spare flip-flops take their clock and reset from branches near their own cluster, so that a change
+that uses them adds no long wire to either tree:
+
+- Clock. The flip-flops are connected to the core clock net before the clock tree is built, so they are
+  ordinary sinks and the tree builder gives them leaves among their neighbours. In the partition trial 41
+  of the 42 spare clock pins lay within 101 um of their leaf buffer. One, at the east end of the channel,
+  was clustered alone and hung on a higher tree net 342 um from its buffer. At the top every spare clock
+  pin lay within 122 um of its leaf buffer.
+- Reset. The core reset reaches only the flip-flops that have a reset, and in a partition those stand in
+  the spine. Left on the core reset, the far clusters shared fanout leaves of up to 770 um. So each
+  cluster's reset buffer drives its two flip-flops. A cluster within 150 um of a functional flip-flop on
+  the core reset hangs its buffer on the core reset (the synchronizer output, before any fanout buffer),
+  and the fanout repair gives it a branch among those flip-flops. Every other cluster hangs its buffer on
+  the reset buffer of the nearest cluster already reached, so the far clusters form chains along the
+  rows, one tile per hop. In the trial every spare reset pin lay within 27 um of its buffer (32 um at the
+  top), and the longest routed spare reset net was 316 um (345 um at the top).
+
+The spare flip-flops stay off the scan chains, since the chains are stitched before the spares exist and
+every spare input other than the clock and reset is tied low, ``SCE`` and ``SCD`` included.
+
+The decap goes in at the start of detailed routing, after global routing and antenna repair. Every free
+gap of four sites or more takes ``sg13g2_decap_8`` while seven sites remain and then ``sg13g2_decap_4``,
+and the router works around their Metal1. What is left, one to three sites at a time, takes the plain
+filler that the flow places after routing. Rows under a hard placement blockage (the top's south strip
+and channels) get neither, as before. Both levels of release 1.0 were built this way with their spares in
+the trial:
+
+=========  ===========  ================  ===================  ==================
+Level      Decap cells  Free row area     Violations after     Plain filler after
+                        covered           detailed routing     routing (cells)
+=========  ===========  ================  ===================  ==================
+partition  15,235       89.3%             0, no antenna        8,160
+top        84,773       98.3%             0, no antenna        6,646
+=========  ===========  ================  ===================  ==================
