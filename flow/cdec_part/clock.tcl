@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $split buffers split clock nets over the fanout limit"
+if {[info exists ::env(SPARE_PITCH)]} {
+  source $::env(PROJECT_ROOT)/flow/lib/spare_clocks.tcl
+}
 estimate_parasitics -placement
 
 # Port budgets count from the built tree, so the constraints are read again.

@@ -1,4 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/lib/reconnect_macro_clocks.tcl
+if {[info exists ::env(SPARE_PITCH)]} {
+  source $::env(PROJECT_ROOT)/flow/lib/spare_clocks.tcl
+}
 global_connect
 estimate_parasitics -placement
 
