@@ -7,7 +7,9 @@ plan, and each of them also held for the plan as it stood. Rows 14 to 21 come fr
 north band in the same way, by working cases through the changed floorplan and its power grid on the placed
 databases. Rows 15 to 18 held for the first floorplan as well. Rows 22 to 27 come from the first complete sign-off
 of both levels and from probes of the RTL against the interface specification. Rows 28 and 29 come from
-working cases through the release 1.1 change and the scan procedure. The specification includes every fix. A row stays
+working cases through the release 1.1 change and the scan procedure. Rows 30 to 32 come from a review of the
+160 MHz grade's plan by working its cases through at 6.25 ns on release 1.2's layouts and the grade's
+first databases. The specification includes every fix. A row stays
 planned until its test or run has passed on the current design. The status is that of the commit
 named in the README.
 
@@ -257,3 +259,31 @@ named in the README.
        the clocks bounded by one tester period, with the reason in the constraints and the integration notes.
      - sign-off's timing, crossings and constrained checks in capture
      - passed: both levels' release 1.1 sign-off runs
+   * - 30
+     - The grade's plan gave the line buffers the partitions' clock lead. Each line buffer is clocked by its
+       own gate, whose net drives no flop, so the lead script found no macro pin at the top (``macro clocks:
+       0 macro clock pins``) and the line-buffer read register stayed clocked about 0.2 ns before its macro
+       (+0.19 ns after the trial's tree). The script also gave up a lead silently where its walk up the tree
+       met a non-buffer.
+     - medium
+     - The lead is set for the partition only, the flow stops where a lead is asked for and not given, and
+       the specification and the estimate say that the line-buffer reads close by placement and repair.
+     - the grade's top timing at sign-off
+     - planned
+   * - 31
+     - Figures derived at 7.1428 ns stood unchanged for the grade, the partition's scan budget of 4.571 ns in
+       the interface specification among them (4.4375 ns at 6.25 ns). The spare cells' reach was weighed
+       against 0.75 ns of partition slack that the grade does not have.
+     - low
+     - The interface specification and the specification list every figure that follows the period for both
+       grades.
+     - reading
+     - passed
+   * - 32
+     - The project's own benches (bench script, random start, X check) ran the grade's RTL at 7.1428 ns, so
+       they saw 7 core cycles per ring cycle where the grade has 8.
+     - low
+     - The scripts take the period from ``CLK_PERIOD``, which ``GRADE=g160`` sets, and the grade's checks
+       and CI runs pass it.
+     - g160-checks, ci-clock-gates-g160, ci-two-lane-g160
+     - planned

@@ -783,3 +783,38 @@ Tests are runs of the top-level testbench, named as in the verification plan, se
      - no ``seq_sweep`` for 256 cycles (512 in a two-lane last sweep), ``col_reset`` and ``col_phase`` then go
        to 0
      - ring_regs, workload
+
+The 160 MHz grade
+-----------------
+
+The 160 MHz grade has the ports, registers, stream, ring frames, resets and cycle behaviour given above, cycle
+for cycle. Only figures in ns that follow the core period differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 140 MHz
+     - 160 MHz grade
+   * - ``clk`` period in func and mbist
+     - 7.1428 ns
+     - 6.25 ns
+   * - rows per second at N = 128
+     - 2,103
+     - 2,404
+   * - test ports of the top (15% of the period) in func and mbist
+     - 1.07 ns
+     - 0.9375 ns
+   * - partition ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in func and mbist
+     - 4.571 ns
+     - 4.4375 ns
+   * - ``clk`` edges in the minimum reset of 200 ns
+     - 28
+     - 32
+   * - bound on the asynchronous inputs' wires (one ``clk`` period)
+     - 7.1428 ns
+     - 6.25 ns
+
+The port budgets in ns (2.9 ns at the south edge, 3.6 ns at the north edge, 22 ns on the ring), the shift
+and capture budgets and the minimum reset length of 200 ns are the same in both grades.

@@ -854,10 +854,11 @@ The 160 MHz grade
 
 The 160 MHz grade is the same block for a faster row rate: 6.25 ns instead of 7.1428 ns, which gives
 2,404 rows/s at the same 66,560 cycles a row. The sensor, the column pitch, the neighbours and the chip's
-supply stay, so every other part of this specification stands for the grade: the port budgets in ns, the
-partition latency of 10 cycles (14 with two gain lanes), the outline, the pin orders, the taps, the IR and
-EM limits, the trunk rule, the scan chains, BIST, the cell estimates and the spare clusters. Release 1.2
-stays the 140 MHz grade's hand-off and is built as before.
+supply stay, so the rest of this specification stands for the grade, apart from the figures that follow
+the period (listed below): the port budgets in ns, the partition latency of 10 cycles (14 with two gain
+lanes), the outline, the pin orders, the taps, the IR and EM limits, the trunk rule, the scan chains, BIST,
+the cell estimates and the spare clusters. Release 1.2 stays the 140 MHz grade's hand-off and is built as
+before.
 
 The grade is rebuilt from its own RTL, which is release 1.1's with the grade's patches (``eco/g160/``),
 into build folders of its own (``build/g160``). Every flow target of this document runs for the grade with
@@ -891,7 +892,9 @@ few more come within 0.25 ns.
      - useful skew: the macros' clock pins are fed one tree stage above their capture flops' leaves
    * - top: line buffers to their read registers
      - +0.147 ns
-     - the same useful skew at the top
+     - placement and the flow's repair at 6.25 ns. Each line buffer is clocked by a gate of its own, so
+       the partitions' clock lead does not apply, and the read register is clocked about 0.2 to 0.3 ns
+       before its macro (+0.19 ns after the trial's clock tree)
    * - partition: lane sum to the first multiply stage (17 to 19 gates, all cell delay)
      - +0.181 ns
      - placement and sizing at 6.25 ns; the gain lane's stages may trade logic if it binds
@@ -929,7 +932,46 @@ clocks a macro beside its capture flops, and release 1.2's layout had the flops 
 each macro port's clock buffer is fed one tree stage above the leaf that drives its capture flops
 (``MACRO_CLOCK_LEAD``), so the macro clocks about one buffer delay (0.13 to 0.16 ns) before the flops. The
 macros' address and data inputs have several ns of setup to spare, and their hold, which needs about 1 ns
-at the slow corner, gains the same amount. The line buffers at the top are clocked the same way.
+at the slow corner, gains the same amount. The flow stops if a lead is asked for and cannot be given. The
+line buffers at the top have no such lead, since each is clocked by its own gate, which drives no flop.
+
+Figures that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures derived above from the 140 MHz period change as follows in the grade. Those in cycles do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (section)
+     - 140 MHz
+     - 160 MHz grade
+   * - rows per second at N = 128 (Row schedule)
+     - 2,103
+     - 2,404
+   * - BIST run of about 2,600 cycles (Memory BIST)
+     - under 20 us
+     - about 16 us
+   * - handshake: synchronized request, acknowledge changed (Toggle handshake)
+     - 21.4 ns, 57 ns
+     - 18.75 ns, 50 ns, with about 50 ns to spare on the core side
+   * - ``clk`` edges in the 200 ns minimum reset (Resets)
+     - 28
+     - 32
+   * - test ports of the top, 15% of the period (Port budgets)
+     - 1.07 ns
+     - 0.9375 ns
+   * - partition scan pins in func and mbist, 15% of the period and 3.5 ns
+     - 4.571 ns
+     - 4.4375 ns
+   * - peak power, current per rail at 1.25 times peak (Peak load)
+     - about 300 mW, 310 mA
+     - about 313 mW, 326 mA from release 1.2's power run times 8/7
+
+The spare cells' reach (section Placement) was weighed against the partition's 0.75 ns of setup slack at
+140 MHz. In the grade the partition's narrowest paths keep 0.1 to 0.3 ns, so a spare used on one of them
+must come from the nearest cluster, and its wire is timed in the ECO like any other.
 
 Band supply grid
 ~~~~~~~~~~~~~~~~

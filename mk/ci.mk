@@ -17,10 +17,10 @@ ci-two-lane: eco-rtl
 
 # The 160 MHz grade's RTL, release 1.1's with the grade's patches, at 6.25 ns
 ci-two-lane-g160: g160-rtl
-	BUILD_DIR=$(G160)/two_lane RTL_DIR=$(G160_RTL) tests/two_lane/run.sh
+	CLK_PERIOD=6.25 BUILD_DIR=$(G160)/two_lane RTL_DIR=$(G160_RTL) tests/two_lane/run.sh
 
 ci-clock-gates-g160:
-	$(MAKE) --no-print-directory check-clock-gates CHECK_RTL_TARGET=g160-rtl CHECK_RTL=$(G160_RTL) CHECKS_OUT=$(G160)/checks
+	$(MAKE) --no-print-directory check-clock-gates GRADE=g160 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=$(G160_RTL) CHECKS_OUT=$(G160)/checks
 
 ci-bench-g160: g160-rtl
 	signoff run signoff/cdec_part_g160.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/part_g160_function -j 4

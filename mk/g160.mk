@@ -105,7 +105,7 @@ g160-signoff-top:
 	signoff run signoff/cdec_top_g160.toml --out $(G160_SIGNED)/cdec_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The own checks read the grade's RTL, its synthesized netlists and its final layouts
-G160_CHECK_INPUTS = CHECKS_OUT=$(G160)/checks CHECK_RTL=$(G160_RTL) CHECK_RTL_TARGET=g160-rtl \
+G160_CHECK_INPUTS = GRADE=g160 CHECKS_OUT=$(G160)/checks CHECK_RTL=$(G160_RTL) CHECK_RTL_TARGET=g160-rtl \
 	SCAN_PART_ODB=$(G160_PART)/6_final.odb SCAN_TOP_ODB=$(G160_TOP)/6_final.odb \
 	LATENCY_NETLIST=$(G160_SIGNED)/cdec_part/layout/final.v \
 	BIST_TOP_NETLIST=$(G160_SIGNED)/cdec_top/layout/final.v BIST_PART_NETLIST=$(G160_SIGNED)/cdec_part/layout/final.v \

@@ -164,13 +164,13 @@ needs = ["build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.od
 [[fault]]
 name = "xprop_unreset_tuser"
 patch = "tests/faults/unreset_tuser.patch"
-command = "make check-xprop CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
+command = "make check-xprop GRADE=g160 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
 says = "m_axis_tuser is 000000000000000X"
 
 [[fault]]
 name = "latency_late_result"
 build = "python3 tests/faults/late_result.py build/g160/flow/cdec_part/synth/cdec_part.v"
-command = "make check-latency CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks LATENCY_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
+command = "make check-latency GRADE=g160 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks LATENCY_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
 says = "latency 11 cycles, expected 10"
 needs = ["build/g160/flow/cdec_part/synth/cdec_part.v"]
 
@@ -186,7 +186,7 @@ needs = ["build/g160/flow/cdec_part/synth/cdec_part.v", "build/g160/flow/cdec_to
 name = "random_start_gate_shut"
 patch = "tests/faults/clock_gate_shut_in_reset.patch"
 build = "make g160-rtl && make GRADE=g160 part-synth top-synth"
-command = "make check-random-start RANDOM_START_JOBS=4 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks RANDOM_START_TOP_NETLIST=build/g160/flow/cdec_top/synth/cdec_top.v RANDOM_START_PART_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
+command = "make check-random-start RANDOM_START_JOBS=4 GRADE=g160 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks RANDOM_START_TOP_NETLIST=build/g160/flow/cdec_top/synth/cdec_top.v RANDOM_START_PART_NETLIST=build/g160/flow/cdec_part/synth/cdec_part.v"
 says = "runs fail: rtl:"
 needs = ["build/g160/flow/cdec_part/synth/cdec_part.v", "build/g160/flow/cdec_top/synth/cdec_top.v"]
 
@@ -194,7 +194,7 @@ needs = ["build/g160/flow/cdec_part/synth/cdec_part.v", "build/g160/flow/cdec_to
 [[fault]]
 name = "clock_gate_reset_inverted"
 patch = "tests/faults/clock_gate_reset_inverted.patch"
-command = "make check-clock-gates CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
+command = "make check-clock-gates GRADE=g160 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
 says = "no gclk pulse in a cycle that asked for one"
 
 # Test cases that model/gen_cases.py writes, generated again by make signoff

@@ -129,7 +129,7 @@ run_one() {
   random=(+verilator+rand+reset+2 "+verilator+seed+$start")
   [ "$start" = ones ] && random=(+verilator+rand+reset+1)
   begin=$(date +%s.%N)
-  timeout "$limit" "$out/$bench/obj/cdec_tb" +verilator+seed+1 "+test=$test" +period_ns=7.1428 "${random[@]}" \
+  timeout "$limit" "$out/$bench/obj/cdec_tb" +verilator+seed+1 "+test=$test" +period_ns="${CLK_PERIOD:-7.1428}" "${random[@]}" \
     > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)

@@ -23,7 +23,7 @@ models=("$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2
 
 # Icarus warns on every constant select in an always_comb; those lines are left out of the log
 mkdir -p "$out"
-iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o "$out/xprop.vvp" "${sources[@]}" "${models[@]}" \
+iverilog -g2012 -DFUNCTIONAL -s xprop_tb -Pxprop_tb.CLK_PERIOD="${CLK_PERIOD:-7.1428}" -o "$out/xprop.vvp" "${sources[@]}" "${models[@]}" \
   "$root/checks/xprop/xprop_tb.sv" 2>&1 | grep -v "constant selects in always_\* processes" > "$out/build.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || { cat "$out/build.log"; fail "the RTL does not compile in Icarus"; }
 

@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-  localparam real CLK_PERIOD = 7.1428;
+  parameter real CLK_PERIOD = 7.1428;
   localparam real RING_PERIOD = 50.0;
   localparam real RESET_NS = 200.0;
   localparam int  ROW_N = 2;

@@ -71,10 +71,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # The 160 MHz grade
-# The macros' clock pins are fed one tree stage above their capture flops' leaves, so each
-# read has one buffer delay more of the 6.25 ns period.
+# Each line buffer is clocked by its own gate and shares no net with flops, so the partition's
+# macro clock lead does not apply here. Two pairs of TopMetal2 buses cross the logic strip.
 ifeq ($(GRADE),g160)
-export MACRO_CLOCK_LEAD = 1
 export TOP_BAND_BUSES = VSS 76 VDD 91 VDD 108 VSS 123
 
 # Spare clusters at global placement on 340 x 130 um tiles with 5% of synthesized cells, and

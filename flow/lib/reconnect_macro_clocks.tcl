@@ -56,6 +56,9 @@ foreach {net_name pins} $groups {
       }
       set parent [[[$driver getInst] findITerm A] getNet]
     }
+    if {$step < $lead} {
+      continue
+    }
     if {[llength [$parent getITerms]] - 1 >= $fanout_limit} {
       continue
     }
@@ -74,7 +77,10 @@ foreach {net_name pins} $groups {
     break
   }
   if {!$placed} {
-    utl::error FLW 30 "no leaf of $net_name has room for the clock pins of $inst_name"
+    utl::error FLW 30 "no leaf of $net_name has room for the clock pins of $inst_name, $lead stages up"
   }
 }
-puts "macro clocks: $index buffers for [llength $::macro_clock_pins] macro clock pins"
+puts "macro clocks: $index buffers for [llength $::macro_clock_pins] macro clock pins, $lead tree stages above their flops"
+if {$lead > 0 && $index == 0} {
+  utl::error FLW 31 "MACRO_CLOCK_LEAD is $lead but no macro clock pin shares a tree with flops"
+}

@@ -51,7 +51,7 @@ cd "$root"
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  "$build/obj/cdec_tb" +verilator+seed+1 "+test=$run" "${extra[@]}" +period_ns=7.1428 > "$log" 2>&1 || true
+  "$build/obj/cdec_tb" +verilator+seed+1 "+test=$run" "${extra[@]}" +period_ns="${CLK_PERIOD:-7.1428}" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -1 || true)
