@@ -26,6 +26,8 @@ SYNTH_PERIOD_PS := 6250
 export CLK_PERIOD := 6.25
 # Decap before detailed routing, in the flow's routing stage and in the ECO's
 export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+# The partition's ECO buffers every net over 0.1 pF or 1.0 ns at its driver
+PART_DRIVE_LIMITS := 0.1 1.0
 endif
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -43,7 +45,7 @@ reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 slow_libs = $(SLOW_CELLS) $(foreach m,$(1),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: place part-synth part-floorplan part-place part-picture part-timing part-check part-hold \
-	part-abstract part-cts part-grt part-route part-eco part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-final-views top-final-timing top-cts-timing \
+	part-abstract part-cts part-grt part-route part-eco part-short-repair part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-final-views top-final-timing top-cts-timing \
 	clean-part clean-top
 
 place: part-place top-place
@@ -178,10 +180,20 @@ part-eco:
 	  || { tail -20 $(BUILD)/cdec_part/eco_extract.log; exit 1; }
 	THREADS=8 HOLD_MARGIN=0.05 RESULTS=$(call results,cdec_part) REPORTS=$(call reports,cdec_part) \
 	  SLOW_LIBS="$(call corner_libs,slow,$(PART_MACROS))" FAST_LIBS="$(call corner_libs,fast,$(PART_MACROS))" \
-	  FILL_CELLS="$(PART_FILL_CELLS)" \
+	  FILL_CELLS="$(PART_FILL_CELLS)" $(if $(PART_DRIVE_LIMITS),DRIVE_LIMITS="$(PART_DRIVE_LIMITS)") \
 	  openroad -no_init -exit $(ROOT)/flow/cdec_part/eco.tcl > $(BUILD)/cdec_part/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdec_part/eco.log; exit 1; }
 	grep "^eco:\|ANT-000" $(BUILD)/cdec_part/eco.log
+
+# Shorts to a supply strap that the ECO's route left, mended on its database (nothing to do
+# without one)
+part-short-repair:
+	THREADS=8 LIBS="$(call corner_libs,slow,$(PART_MACROS))" ODB=$(call results,cdec_part)/6_1_fill.odb \
+	  DRC_REPORT=$(call reports,cdec_part)/5_route_drc_eco.rpt REPORTS=$(call reports,cdec_part) \
+	  OUT_ODB=$(call results,cdec_part)/6_1_fill.odb MACRO_KEEPOUT=4.0 FILL_CELLS="$(PART_FILL_CELLS)" \
+	  openroad -no_init -exit $(ROOT)/flow/lib/short_repair.tcl > $(BUILD)/cdec_part/short_repair.log 2>&1 \
+	  || { tail -20 $(BUILD)/cdec_part/short_repair.log; exit 1; }
+	grep "^short repair:" $(BUILD)/cdec_part/short_repair.log
 
 # Final database, netlist, extracted parasitics and GDS, from the ECO's database
 part-final:

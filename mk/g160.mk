@@ -13,7 +13,7 @@ grade = $(MAKE) --no-print-directory GRADE=g160
 # so a patch to the top's RTL does not make the partition synthesize and place again.
 g160-rtl: $(G160_RTL)/.patched
 
-$(G160_RTL)/.patched: $(filter-out $(ROOT)/build/%,$(RTL_FILES)) $(G160_PATCHES)
+$(G160_RTL)/.patched: $(wildcard $(ROOT)/rtl/*.sv) $(G160_PATCHES)
 	rm -rf $(G160)/rtl_new
 	mkdir -p $(G160)/rtl_new $(G160_RTL)
 	cp -r $(ROOT)/rtl $(G160)/rtl_new/rtl
@@ -30,6 +30,7 @@ g160-part-build: g160-rtl
 	$(grade) part-grt
 	$(grade) part-route
 	$(grade) part-eco
+	$(grade) part-short-repair
 	$(grade) part-final
 	$(grade) part-final-views
 

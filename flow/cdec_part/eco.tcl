@@ -51,9 +51,12 @@ global_route -start_incremental
 # Nets near their limits
 # signoff times the slow corner with the extracted capacitance 12% up, which takes a few
 # long nets of weak flops and gates over their limits. Every net over 0.2 pF or 2.2 ns
-# with nominal wires gets a buffer beside its driver for all of its loads.
-set_max_capacitance 0.2 [current_design]
-set_max_transition 2.2 [current_design]
+# with nominal wires gets a buffer beside its driver for all of its loads. At 6.25 ns such a
+# gate costs a path over 1 ns before it reaches a limit, so a grade gives lower bounds
+# (DRIVE_LIMITS, pF and ns).
+lassign [expr {[info exists ::env(DRIVE_LIMITS)] ? $::env(DRIVE_LIMITS) : {0.2 2.2}}] drive_cap drive_slew
+set_max_capacitance $drive_cap [current_design]
+set_max_transition $drive_slew [current_design]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS)/eco_limits.rpt
 set weak {}
 set handle [open $::env(REPORTS)/eco_limits.rpt]
@@ -86,7 +89,7 @@ foreach {name entry} $weak {
 }
 set_max_capacitance 1.0 [current_design]
 set_max_transition 10.0 [current_design]
-puts "eco: $count nets near their limits get a buffer at the driver"
+puts "eco: $count nets over $drive_cap pF or $drive_slew ns get a buffer at the driver"
 
 # Hold from the extracted parasitics
 # The flow repaired hold against its own estimate of the wires. Each mode is repaired again
@@ -121,9 +124,12 @@ global_connect
 
 # Decap
 # remove_fillers took the decap out with the filler, so a grade that places decap before routing
-# (DECAP_CELLS) puts it back in the free gaps before the ECO's route.
+# (DECAP_CELLS) puts it back in the free gaps before the ECO's route. The placer then reads the
+# rows again, or the filler after routing would not see the decap.
 if {[info exists ::env(DECAP_CELLS)]} {
   source $::env(PROJECT_ROOT)/flow/lib/decap_fill.tcl
+  detailed_placement
+  check_placement
 }
 
 # Wires of the nets whose pins changed or moved

@@ -354,9 +354,12 @@ global_connect
 
 # Decap
 # remove_fillers took the decap out with the filler, so a grade that places decap before routing
-# (DECAP_CELLS) puts it back in the free gaps before the ECO's route.
+# (DECAP_CELLS) puts it back in the free gaps before the ECO's route. The placer then reads the
+# rows again, or the filler after routing would not see the decap.
 if {[info exists ::env(DECAP_CELLS)]} {
   source $::env(PROJECT_ROOT)/flow/lib/decap_fill.tcl
+  detailed_placement
+  check_placement
 }
 
 # Wires of the nets whose pins changed or moved
