@@ -188,7 +188,8 @@ part-eco:
 # Shorts to a supply strap that the ECO's route left, mended on its database (nothing to do
 # without one)
 part-short-repair:
-	THREADS=8 LIBS="$(call corner_libs,slow,$(PART_MACROS))" ODB=$(call results,cdec_part)/6_1_fill.odb \
+	THREADS=8 SLOW_LIBS="$(call corner_libs,slow,$(PART_MACROS))" FAST_LIBS="$(call corner_libs,fast,$(PART_MACROS))" \
+	  SDC=$(PART_SDC) ODB=$(call results,cdec_part)/6_1_fill.odb \
 	  DRC_REPORT=$(call reports,cdec_part)/5_route_drc_eco.rpt REPORTS=$(call reports,cdec_part) \
 	  OUT_ODB=$(call results,cdec_part)/6_1_fill.odb MACRO_KEEPOUT=4.0 FILL_CELLS="$(PART_FILL_CELLS)" \
 	  openroad -no_init -exit $(ROOT)/flow/lib/short_repair.tcl > $(BUILD)/cdec_part/short_repair.log 2>&1 \

@@ -5,10 +5,16 @@
 # the macro's pin edge. Every other cell stays where it is, and only the two nets and the decap
 # and filler are touched.
 set_thread_count $::env(THREADS)
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set supplies {VDD VSS}
 
