@@ -101,6 +101,15 @@ foreach name $shorted {
     ([format %.2f [ord::dbu_to_microns $x]], [format %.2f [ord::dbu_to_microns $y]]) um"
   incr index
 }
+
+# The clock pins' nets are routed afresh, as in the ECO, since the incremental detailed route
+# otherwise reworks the trunk around the new cells and leaves it open.
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_placement
 check_placement
 foreach cell $new_cells {
