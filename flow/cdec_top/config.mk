@@ -80,4 +80,9 @@ export TOP_BAND_BUSES = VSS 76 VDD 91 VDD 108 VSS 123
 # decap before detailed routing
 export SPARE_PITCH = 340 130 0.05
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/decap_fill.tcl
+
+# The routing stage's own antenna round re-routed the whole top and stalled for over 30 minutes
+# on one tile after a first pass that had ended clean. The ECO's antenna loop repairs the
+# antennas instead, on the nets that it routes anyway.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 endif

@@ -1,0 +1,60 @@
+160 MHz grade: first build of both levels
+=========================================
+
+Both levels of the grade were built from the grade's RTL by ``make g160-part-build`` and ``make
+g160-top-build`` (8 threads a flow step), each level into ``build/g160/flow``. Before that, trials judged the
+grade's settings at placement, clock tree and global route: the partition without its spares, and the top on
+release 1.2's partition views, whose outline, pins and clock insertion are the grade's too. Timing below is
+the flow's own at the slow corner, func mode, with the derate, unless a sign-off run is named.
+
+Trials
+------
+
+=====================================  ==========  ===========  ==========  =======================================
+Run                                    Setup (ns)  Hold (ns)    Overflow    Note
+=====================================  ==========  ===========  ==========  =======================================
+partition, placement (ideal clocks)    +0.182      -0.517       .           macro clock lead set, no spares
+partition, clock tree                  +0.173      +0.085       .           the scan outputs bind, reads > +0.25
+partition, global route                +0.051      +0.051       0
+top, placement (ideal clocks)          -0.178      -0.696       .           one endpoint, the readout's read
+                                                                            select to the FIFO's input register
+top, clock tree                        -0.325      -0.150       .           ``scan_out[32]`` from ``u_part3`` and
+                                                                            the read select, before route repair
+top, global route                      +0.212      +0.049       0
+=====================================  ==========  ===========  ==========  =======================================
+
+The output register's gate took ``m_axis_tready`` out of the failing paths at once. The top's trial tree
+found the new gated net by itself (``u_readout.u_out_fifo.out_clk`` among the tree builder's roots).
+
+Partition
+---------
+
+The partition synthesized to 14,893 cells, as release 1.1's RTL does at 7.1428 ns. Global placement
+added 22 spare clusters, 21 from the tile plan and one at the column interface's 47 registers::
+
+   spares: cluster 21 at (884.0, 49.6) um, 20 cells, at u_col_if.*, reset from core_reset_n
+   spares: 22 clusters (21 from the tile plan of 170 by 130 um at 13%), 440 cells, 6745.9 um2
+
+After the clock tree the flow read +0.111 ns (setup) and +0.054 ns (hold), and +0.082 and +0.028 ns at
+global route with no overflow. The decap went in before detailed routing (15,326 cells, 89.0% of the
+free row area). Detailed routing ended with two violations that it repeated through its last iterations,
+both one short between ``net591`` (the enables of accumulator memory 0's port A) and a VDD strap on Metal5
+over the macro's pin edge. One spare flip-flop (``spare_19_flop0``) hung on a tree branch 226 um away;
+a later commit moves any such flop to the nearest ungated leaf with room, which this build predates.
+
+The first sign-off run of this partition (``signoff run signoff/cdec_part_g160.toml``) failed on:
+
+- routing and lvs: the short above;
+- slack: one endpoint at -0.391 ns, ``u_bist_collar.expected[2]`` to ``mbist_fail[1]``, where the flow read
+  +0.099 ns. Sign-off's slow corner takes the extracted capacitance 12% up, and the path is a chain of weak
+  gates on long wires (an ``xor2_1`` on 158 fF at 1.47 ns of slew, an ``a22oi_1`` on 103 fF at 1.44 ns);
+- faults: the X check and clock-gate faults passed, because ``make g160-rtl`` did not follow changes to
+  ``rtl/``, so the faults' patches never reached the grade's copy;
+- record: no row for the grade yet.
+
+Every other check passed, gate-level simulation, equivalence, crossings, DRC, IR and power among them
+(60.8 mW, against the estimate's 60.8 mW).
+
+Fixes: the partition's ECO now buffers every net over 0.1 pF or 1.0 ns at its driver in the grade (183
+nets), a scripted stage after the ECO mends a short to a supply strap by giving the macro pins a buffer of
+their own, and ``make g160-rtl`` follows ``rtl/``.
