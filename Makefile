@@ -185,13 +185,13 @@ part-eco:
 	  || { tail -20 $(BUILD)/cdec_part/eco.log; exit 1; }
 	grep "^eco:\|ANT-000" $(BUILD)/cdec_part/eco.log
 
-# Shorts to a supply strap that the ECO's route left, mended on its database (nothing to do
-# without one)
+# Shorts to a supply strap that the detailed route left, mended on the routed database before the
+# ECO (nothing to do without one), so that the ECO's hold repair comes last
 part-short-repair:
 	THREADS=8 SLOW_LIBS="$(call corner_libs,slow,$(PART_MACROS))" FAST_LIBS="$(call corner_libs,fast,$(PART_MACROS))" \
-	  SDC=$(PART_SDC) ODB=$(call results,cdec_part)/6_1_fill.odb \
-	  DRC_REPORT=$(call reports,cdec_part)/5_route_drc_eco.rpt REPORTS=$(call reports,cdec_part) \
-	  OUT_ODB=$(call results,cdec_part)/6_1_fill.odb MACRO_KEEPOUT=4.0 FILL_CELLS="$(PART_FILL_CELLS)" \
+	  SDC=$(PART_SDC) ODB=$(call results,cdec_part)/5_route.odb \
+	  DRC_REPORT=$(call reports,cdec_part)/5_route_drc.rpt REPORTS=$(call reports,cdec_part) \
+	  OUT_ODB=$(call results,cdec_part)/5_route.odb MACRO_KEEPOUT=4.0 FILL_CELLS="$(PART_FILL_CELLS)" \
 	  openroad -no_init -exit $(ROOT)/flow/lib/short_repair.tcl > $(BUILD)/cdec_part/short_repair.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdec_part/short_repair.log; exit 1; }
 	grep "^short repair:" $(BUILD)/cdec_part/short_repair.log

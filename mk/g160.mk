@@ -29,8 +29,8 @@ g160-part-build: g160-rtl
 	$(grade) part-cts
 	$(grade) part-grt
 	$(grade) part-route
-	$(grade) part-eco
 	$(grade) part-short-repair
+	$(grade) part-eco
 	$(grade) part-final
 	$(grade) part-final-views
 
