@@ -91,7 +91,7 @@ g160-signoff:
 	$(MAKE) --no-print-directory g160-top-build || failed="$$failed g160-top-build"; \
 	wait $$part || failed="$$failed g160-signoff-part"; \
 	tail -3 $(G160_SIGNED)/signoff-part.log; \
-	for step in g160-signoff-top g160-checks g160-physical; do \
+	for step in g160-signoff-top g160-checks g160-physical g160-handoff; do \
 	  echo "g160-signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -126,3 +126,9 @@ G160_PHYSICAL_INPUTS = GRADE=g160 CHECK_STAGE=final PHYS_OUT=$(G160)/checks_phys
 
 g160-physical:
 	$(MAKE) --no-print-directory check-physical $(G160_PHYSICAL_INPUTS)
+
+# Hand-off of the grade, from its final databases and last full sign-off runs, into build/g160/handoff
+.PHONY: g160-handoff
+g160-handoff:
+	$(MAKE) --no-print-directory handoff $(G160_PHYSICAL_INPUTS) HANDOFF=$(G160)/handoff SIGNOFF_SUFFIX=_g160 \
+	  CHECKS_OUT=$(G160)/checks

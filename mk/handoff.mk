@@ -3,6 +3,8 @@
 # the top's views (TOP_VIEWS) and the BIST runs (HANDOFF_BIST, HANDOFF_BIST_FAULT), all overridable.
 
 HANDOFF ?= $(ROOT)/build/handoff
+# A grade's sign-off configurations end in its suffix (_g160)
+SIGNOFF_SUFFIX ?=
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_BIST ?= $(CHECKS_OUT)/bist
 HANDOFF_BIST_FAULT ?= $(CHECKS_OUT)/bist_fault
@@ -54,7 +56,7 @@ endef
 # slow corner, $(5) further arguments of pins.py, $(6) further arguments of sources.py
 define handoff_checks
 	@cd $(HANDOFF)/$(1) && failed=0; ( \
-	  python3 $(HANDOFF_CHECKS)/sources.py --level $(1) --toml $(ROOT)/signoff/$(1).toml --report $(3)/report.json \
+	  python3 $(HANDOFF_CHECKS)/sources.py --level $(1) --toml $(ROOT)/signoff/$(1)$(SIGNOFF_SUFFIX).toml --report $(3)/report.json \
 	    --gds $(1).gds --odb $(2)/6_final.odb --views $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(6) || failed=1; \
 	  python3 $(HANDOFF_CHECKS)/pins.py --level $(1) --netlist $(1).v --lef $(1).lef \
 	    --libs $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(5) || failed=1; \
@@ -74,7 +76,7 @@ TOP_HANDOFF_LIBS = $(call corner_libs,slow,$(TOP_MACROS)) $(HANDOFF)/cdec_part/c
 handoff-part:
 	$(call handoff_views,cdec_part,$(PART_RESULTS),$(PART_SIGNOFF),$(PART_RESULTS),$(PART_HANDOFF_LIBS))
 	$(call handoff_checks,cdec_part,$(PART_RESULTS),$(PART_SIGNOFF),$(PART_HANDOFF_LIBS),,\
-	  --parent-toml $(ROOT)/signoff/cdec_top.toml --parent-report $(TOP_SIGNOFF)/report.json \
+	  --parent-toml $(ROOT)/signoff/cdec_top$(SIGNOFF_SUFFIX).toml --parent-report $(TOP_SIGNOFF)/report.json \
 	  --macro-views lef=cdec_part.lef slow=cdec_part_slow.lib typical=cdec_part_typ.lib fast=cdec_part_fast.lib)
 
 # The top reads the partition's views from its own hand-off folder, which handoff-part checks

@@ -47,6 +47,17 @@ part, spares, decap    sign-off     +0.757      0             +0.045     0      
 release 1.2 part       sign-off     +0.757      0             +0.045     0            0         52.8%        release_1_2.rst
 release 1.2 top        sign-off     +0.302      0             +0.116     0            0         .            release_1_2.rst
 drill, metal-only      sign-off     +0.758      0             +0.029     0            0         52.7%        drill_metal_eco.rst
+g160 estimate part     rel. 1.2     -0.002      -0.002        +0.045     0            .         52.8%        g160_estimate.rst
+g160 estimate top      rel. 1.2     -0.591      -15.87        +0.116     0            .         .            g160_estimate.rst
+g160 part trial        placement    +0.182      0             -0.517     not routed   not run   .            g160_build.rst
+g160 part trial        clock tree   +0.173      0             +0.085     not routed   not run   .            g160_build.rst
+g160 part trial        global rte   +0.051      0             +0.051     0            not run   .            g160_build.rst
+g160 top trial         placement    -0.178      -0.178        -0.696     not routed   not run   .            g160_build.rst
+g160 top trial         clock tree   -0.325      -0.865        -0.150     not routed   not run   .            g160_build.rst
+g160 top trial         global rte   +0.212      0             +0.049     0            not run   .            g160_build.rst
+g160 part, first       clock tree   +0.111      0             +0.054     not routed   not run   .            g160_build.rst
+g160 part, first       global rte   +0.082      0             +0.028     0            not run   .            g160_build.rst
+g160 part, first       sign-off     -0.391      -0.391        +0.032     0            2 shorts  .            g160_build.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 
 The run record Top gate-level simulation from random start 2 traces one failing start and has no stage row,
