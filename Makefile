@@ -10,6 +10,7 @@ RTL_FILES := $(ROOT)/rtl/cdec_pkg.sv $(filter-out $(ROOT)/rtl/cdec_pkg.sv,$(wild
 RTL_DEPS = $(RTL_FILES)
 PART_RTL_DEPS = $(RTL_FILES)
 SYNTH_PERIOD_PS := 7143
+PART_HOLD_MARGIN := 0.05
 
 # The 160 MHz grade (GRADE=g160, mk/g160.mk) runs the same targets on its own RTL, in its own
 # folders and at 6.25 ns. Its RTL is made by make g160-rtl, so the list is read when used.
@@ -26,8 +27,10 @@ SYNTH_PERIOD_PS := 6250
 export CLK_PERIOD := 6.25
 # Decap before detailed routing, in the flow's routing stage and in the ECO's
 export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
-# The partition's ECO buffers every net over 0.1 pF or 1.0 ns at its driver
+# The partition's ECO buffers every net over 0.1 pF or 1.0 ns at its driver, and repairs hold with
+# 0.12 ns in hand: with 0.05 ns, sign-off read a coefficient memory input at -0.023 to -0.029 ns.
 PART_DRIVE_LIMITS := 0.1 1.0
+PART_HOLD_MARGIN := 0.12
 endif
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -178,7 +181,7 @@ part-eco:
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  openroad -no_init -exit $(ROOT)/flow/lib/extract.tcl > $(BUILD)/cdec_part/eco_extract.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdec_part/eco_extract.log; exit 1; }
-	THREADS=8 HOLD_MARGIN=0.05 RESULTS=$(call results,cdec_part) REPORTS=$(call reports,cdec_part) \
+	THREADS=8 HOLD_MARGIN=$(PART_HOLD_MARGIN) RESULTS=$(call results,cdec_part) REPORTS=$(call reports,cdec_part) \
 	  SLOW_LIBS="$(call corner_libs,slow,$(PART_MACROS))" FAST_LIBS="$(call corner_libs,fast,$(PART_MACROS))" \
 	  FILL_CELLS="$(PART_FILL_CELLS)" $(if $(PART_DRIVE_LIMITS),DRIVE_LIMITS="$(PART_DRIVE_LIMITS)") \
 	  openroad -no_init -exit $(ROOT)/flow/cdec_part/eco.tcl > $(BUILD)/cdec_part/eco.log 2>&1 \

@@ -58,3 +58,43 @@ Every other check passed, gate-level simulation, equivalence, crossings, DRC, IR
 Fixes: the partition's ECO now buffers every net over 0.1 pF or 1.0 ns at its driver in the grade (183
 nets), a scripted stage after the ECO mends a short to a supply strap by giving the macro pins a buffer of
 their own, and ``make g160-rtl`` follows ``rtl/``.
+
+Partition, second and third rounds
+----------------------------------
+
+The ECO with the lower drive bounds buffered 183 nets and read +0.203 ns (setup) and +0.051 ns (hold) on
+its own extraction, but its route made the same short again, since ``net591`` still ran over the macro's
+pin edge. The short repair (``flow/lib/short_repair.tcl``) gave the two macro pins a buffer of their own
+in the row above the macro::
+
+   short repair: net591 gives 2 macro pins to short_repair_buffer_0 at (380.23, 144.75) um
+   short repair: 0 routing violations left
+
+Run after the ECO, the repair first left ``clk`` and ``ring_clk`` open (sign-off's LVS: ``clk is in 3
+pieces``), because the incremental detailed route reworked the trunk around the new cell. It now routes the
+clock pins' nets afresh, as the ECO does. Run after the ECO, it also undid the ECO's hold margin on one
+coefficient-memory input (-0.04 ns at every corner in sign-off), so it now runs on the routed database
+before the ECO, whose hold repair comes last. In that order the ECO's route ended with no violation.
+
+Top
+---
+
+The top's first detailed route ended clean after 685 s, but the routing stage's own antenna round then
+re-routed the whole top and stalled for over 30 minutes on one tile, at 40% of its third iteration. It was
+stopped. The grade's top now leaves the antennas to the ECO's loop (``SKIP_ANTENNA_REPAIR_POST_DRT``),
+which cleared 37 pin and 32 net violations in three rounds. Routed, before the ECO, the top read -0.765 ns
+(14 endpoints) at the slow corner and -0.078 ns of hold. The ECO repaired slew and hold, and setup from
+-0.937 ns to -0.694 ns (79 endpoints), where it stopped (``RSZ-0062 Unable to repair all setup
+violations``).
+
+Every failing endpoint is the readout's read-return select into the FIFO's input register: the one-hot
+``read_select`` fans out to the AND-OR of the four branches' 64-bit words, and the result runs to
+``u_out_fifo.staged`` beside the north pins. Routed, the worst path had 2.1 ns of gates, 0.75 ns of wire
+repeaters and a ``nor2_1`` that drove 242 fF at 3.07 ns of slew, and its capture clock arrived 0.41 ns
+before its launch clock (the select sits on a later band branch than the FIFO). The class was within
+0.5 ns of failing in no estimate and read -0.178 ns already at the grade's placement, so the grade's
+placement put the mux farther from the FIFO than release 1.2's did.
+
+Two fixes at the cause are open for the next build: delay the input register's clock by about 0.5 ns
+(its only loads are the FIFO entries, one stage of local logic), and keep the select, the AND-OR and the
+input register together by a placement region beside the north pins. Neither is in this build.
