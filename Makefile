@@ -188,11 +188,11 @@ part-eco:
 	  || { tail -20 $(BUILD)/cdec_part/eco.log; exit 1; }
 	grep "^eco:\|ANT-000" $(BUILD)/cdec_part/eco.log
 
-# Shorts to a supply strap that the detailed route left, mended on the routed database before the
+# Shorts to a supply strap that the detailed route left, mended on the routed and filled database before the
 # ECO (nothing to do without one), so that the ECO's hold repair comes last
 part-short-repair:
 	THREADS=8 SLOW_LIBS="$(call corner_libs,slow,$(PART_MACROS))" FAST_LIBS="$(call corner_libs,fast,$(PART_MACROS))" \
-	  SDC=$(PART_SDC) ODB=$(call results,cdec_part)/5_route.odb \
+	  SDC=$(PART_SDC) ODB=$(call results,cdec_part)/5_3_fillcell.odb \
 	  DRC_REPORT=$(call reports,cdec_part)/5_route_drc.rpt REPORTS=$(call reports,cdec_part) \
 	  OUT_ODB=$(call results,cdec_part)/5_route.odb MACRO_KEEPOUT=4.0 FILL_CELLS="$(PART_FILL_CELLS)" \
 	  openroad -no_init -exit $(ROOT)/flow/lib/short_repair.tcl > $(BUILD)/cdec_part/short_repair.log 2>&1 \
