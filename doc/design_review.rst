@@ -286,4 +286,4 @@ named in the README.
      - The scripts take the period from ``CLK_PERIOD``, which ``GRADE=g160`` sets, and the grade's checks
        and CI runs pass it.
      - g160-checks, ci-clock-gates-g160, ci-two-lane-g160
-     - planned
+     - passed in CI (clock-gate check and two-lane build at 6.25 ns); g160-checks planned

@@ -558,3 +558,15 @@ layouts (run record Release 1.2). What remains open:
      - The header leaves after its row has ended, so at N = 2 the sink may stall only 242 cycles a row
        before the next row is dropped (64,754 at N = 128).
      - interface specification, section Line buffers and rows dropped
+
+The 160 MHz grade
+-----------------
+
+The 160 MHz grade has the same ports, pin orders, outline, taps and supply as release 1.2, and its
+interface differs only in the figures that follow the period (interface specification, section The 160
+MHz grade). Its hand-off is written by ``make g160-handoff`` into ``build/g160/handoff`` once both grade
+levels are signed off, with the same files as above: timing views at 6.25 ns, one corner a session, power,
+IR and EM at 1.25 times the grade's own peak power, and the taps' currents. That has not happened yet, so
+no grade figure here is for integration. The estimate from release 1.2's power run is 313 mW at peak
+(326 mA per rail at 1.25 times peak), and the first sign-off run of the grade's partition measured
+60.8 mW for one partition over the peak window, against 53.2 mW at 140 MHz.

@@ -81,7 +81,7 @@ first, release 1.1 is the patch `eco/late_error.patch` (applied by `make eco-rtl
 | Decap | (release 1.2) the kit's decap in the free rows, DRC clean | partition 15,191 cells, 89% of the free row area, 496 pF (typical); top 83,852 cells, 98%, 2.93 nF; DRC clean at both levels | spares stage, `make decap-cap`, sign-off drc |
 | Channels between partitions | at most 30 um | 29.84 um each | `check-channels` |
 | Static IR drop | 2% per rail at 1.25 x peak, both levels | 0.46% (VDD) and 0.40% (VSS) summed over both levels | `check-ir-sum` |
-| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | top Metal1 52% (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16% | `check-em` on the release run's sign-off currents |
+| Supply EM | under 60% of the LEF's DC limit at 1.25 x peak | top Metal1 52% (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16%. On the same currents `check-em` of later commits, which also counts Metal1 across and along a rail inside touching pin shapes as rail current, reads 54.9% (VSS) | `check-em` on the release run's sign-off currents |
 | Peak power | estimate about 300 mW in all | 273.9 mW over the last-sweep window (247.7 mW in the macros, each partition at 53.2 mW) | `cdec_top` sign-off run |
 | Clock trunks | twice default width and spacing, near and far balanced | every trunk segment at twice the default width on Metal3 to Metal5 but 56 pin-access tapers on Metal2 (at most 2.02 um beyond the pin); clk at the four partitions' pins 1.128 to 1.152 ns, ring_clk 2.174 to 2.220 ns (slow) | `check-trunk`, `check-clock-balance` |
 | TM2.bR | 5 um between wide TopMetal2 lines | no violation (42 TopMetal2 polygons) | `check-tm2` |
@@ -89,6 +89,56 @@ first, release 1.1 is the patch `eco/late_error.patch` (applied by `make eco-rtl
 | Memory BIST | passes on every macro in the final netlists | all 20 macros pass on the final netlists of both levels, and an injected fail is seen | `check-bist-netlist` |
 | Function | bench, 90% coverage, mutant bars | 12 runs pass at each level; lines 98.4% and branches 97.0% (partition), 98.2% and 97.3% (top); mutants pass; gate-level runs pass from every start | release 1.2 sign-off runs |
 | DRC, LVS | clean | both levels clean (KLayout deck, no waiver) | release 1.2 sign-off runs |
+
+## The 160 MHz grade (release 2.0, in progress)
+
+The 160 MHz grade is the same block at 6.25 ns (2,404 rows/s), rebuilt from its own RTL at both levels on
+the same outline, pins, latency and EM bar. Its RTL is release 1.1's with one change,
+`eco/g160/out_stage.patch`, which clocks the readout's 66-bit output register through a gate enabled by its
+load condition, so that `m_axis_tready` reaches three pins instead of 66 load muxes. `make g160-rtl` applies
+it to a copy in `build/g160/rtl`, and every flow target runs for the grade with `GRADE=g160`; `make
+g160-signoff` builds and signs off both levels and runs the own checks on them. The plan is in the
+specification, section The 160 MHz grade, and the records are the run records Estimate of the 160 MHz grade
+on release 1.2's layouts, 160 MHz grade: clock-gated output register, 160 MHz grade: band supply grid and
+160 MHz grade: first build of both levels. Release 1.2 above stays the 140 MHz hand-off and its sources are
+unchanged in effect: every grade setting is behind `GRADE=g160`.
+
+**Release 2.0 is not yet released, and neither grade level is signed off yet.** This commit holds the grade's plan, its
+RTL change, its flow and sign-off configurations, and the records of its first build (figures below from
+working-tree runs of this session, named in the run record 160 MHz grade: first build of both levels).
+
+- **Estimate**: on release 1.2's layouts at 6.25 ns one path class failed at each level, `m_axis_tready`
+  into the output register at the top (-0.591 ns, 63 endpoints) and one scan output of the partition
+  (-0.002 ns). The grade's estimate is 313 mW at peak, and the top's Metal1 EM would have read 62.7%; two
+  pairs of TopMetal2 buses across the logic strip bring that estimate to 48.1%.
+- **RTL**: the gated output register passes the locked bench at four and two gain lanes, coverage, the
+  mutant bars, latency, the X check, random start and the clock-gate check on the grade's RTL, and CI runs
+  them. `m_axis_tready` no longer appears among the failing paths at any stage.
+- **Partition**: PART_STATUS
+- **Top**: routed and through its ECO with no routing violation, but setup misses by 0.694 ns on 79
+  endpoints (the ECO's own extraction), all on the readout's read-return select into the FIFO's input
+  register, which the grade's placement put farther apart than release 1.2's did. TOP_STATUS The
+  planned fixes are a later clock for the FIFO's input register and a placement region for the select
+  logic.
+- **Not run yet**: the grade's own checks on its final layouts (scan, BIST, latency on the netlist, flat
+  timing, EM and IR sum, trunks, clock balance, channels, TM2.bR), its hand-off (`make g160-handoff`), the
+  build and sign-off from a fresh clone, `signoff run --release`, and `make signoff` of releases 1.0 to 1.2
+  at this commit. The grade's settings are all behind `GRADE=g160` and the shared spare-cluster code gives
+  release 1.2's spares unchanged (checked by a rebuild of that stage), but the full release 1.2 rebuild was
+  not repeated.
+
+| Target | Specification (grade) | Measured | Run |
+|---|---|---|---|
+| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition PART_SETUP; top -0.694 ns (ECO's extraction, 79 endpoints) | sign-off runs of the grade, `make GRADE=g160 top-eco` |
+| Hold, fast corner too | no negative slack | partition PART_HOLD; top +0.150 ns (ECO's extraction) | same |
+| Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | unchanged in ns; scan ports 4.4375 ns in the partition | configurations |
+| Partition latency | 10 cycles (14 with two gain lanes) | 10 and 14 on the grade's RTL | `check-latency` on the grade's RTL |
+| Throughput | 66,560 cycles a row, 2,404 rows/s | 66,560 cycles between headers | grade sign-off bench |
+| Function | locked bench, 90% coverage, mutant bars | 12 of 12 runs at each level, lines 98.2 to 98.4%, branches 97.0 to 97.3%, mutants within the bars | grade sign-off runs (function groups) |
+| Outline | partition at most 881,572 um2, channels 30 um | same outline and floorplan scripts as release 1.2 | grade flow |
+| Peak power | (estimate 313 mW) | partition 60.8 mW (grade sign-off run); top not yet measured | partition sign-off |
+| Supply EM | under 60% at 1.25 x the grade's peak | estimate 48.1% (top Metal1 with the strip buses); not yet measured on the grade | run record 160 MHz grade: band supply grid |
+| Spares | a cluster by the column interface; spare clock and reset near their cluster | 22 clusters, 440 cells, one at the column interface's 47 registers; every spare reset within 27 um of its buffer; one spare clock 226 um from its leaf in this build, which predates the step that moves it | partition build |
 
 ## Layout of the repository
 
@@ -117,7 +167,8 @@ make ci
 ```
 
 This runs the model tests, the two-lane test, `signoff run --only lock,design,bench,coverage,mutants` at
-both levels on release 1.1's RTL (made by `make eco-rtl`), the clock gate check on the RTL bench, the flow
+both levels on release 1.1's RTL (made by `make eco-rtl`) and on the 160 MHz grade's RTL (`make g160-rtl`),
+the clock gate check and the two-lane test on both, the flow
 of `cdec_part` through global placement with its checks, the floorplan and scan check of the placed
 partition (and its fault self-test), and `signoff run --early` on the placed partition and on the top
 synthesized from release 1.1's RTL. `.ci/run` installs what it needs and calls it. Other targets: `make
