@@ -27,10 +27,10 @@ SYNTH_PERIOD_PS := 6250
 export CLK_PERIOD := 6.25
 # Decap before detailed routing, in the flow's routing stage and in the ECO's
 export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
-# The partition's ECO buffers every net over 0.1 pF or 1.0 ns at its driver, and repairs hold with
-# 0.12 ns in hand: with 0.05 ns, sign-off read a coefficient memory input at -0.023 to -0.029 ns.
+# The partition's ECO buffers every net over 0.1 pF or 1.0 ns at its driver. Its hold margin stays
+# at 0.05 ns: 0.12 ns left the one coefficient memory input that misses hold at sign-off worse
+# (-0.065 ns against -0.029 ns) and delayed a scan input past its setup budget.
 PART_DRIVE_LIMITS := 0.1 1.0
-PART_HOLD_MARGIN := 0.12
 endif
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib

@@ -95,6 +95,43 @@ before its launch clock (the select sits on a later band branch than the FIFO). 
 0.5 ns of failing in no estimate and read -0.178 ns already at the grade's placement, so the grade's
 placement put the mux farther from the FIFO than release 1.2's did.
 
-Two fixes at the cause are open for the next build: delay the input register's clock by about 0.5 ns
-(its only loads are the FIFO entries, one stage of local logic), and keep the select, the AND-OR and the
-input register together by a placement region beside the north pins. Neither is in this build.
+Sign-off's own extraction of the same layout, below, reads the class as met, so the ECO's figure after its
+repair was not a measure. Should the class bind again, the fixes at its cause are a later clock for the
+input register (its only loads are the FIFO entries, one stage of local logic) and a placement region that
+keeps the select, the AND-OR and the input register together beside the north pins.
+
+Sign-off runs of the grade
+--------------------------
+
+Each round below rebuilt the partition from its routed database with the fixes above and ran its sign-off
+configuration. The top's run read the top as routed and through its ECO, with the partition's views as
+they stood while it ran, so it straddles rounds 4 and 5.
+
+=================================  ===========  ==========  ===================================================
+Run                                Setup (ns)   Hold (ns)   What failed
+=================================  ===========  ==========  ===================================================
+partition, round 1                 -0.391       +0.032      short to VDD (routing, lvs), BIST collar setup,
+                                                            two faults (``g160-rtl`` did not follow ``rtl/``)
+partition, round 2 (repair after   .            .           ``clk`` and ``ring_clk`` open in LVS; stopped
+the ECO, trunk left in place)
+partition, round 3 (repair after   passed       -0.041      hold on ``coef_din[8]`` to coefficient memory 0
+the ECO)                                                    ``A_DIN[8]`` at every corner
+partition, round 4 (repair before  passed       -0.029      the same hold endpoint (-0.023 ns slow, -0.028 ns
+the ECO, hold margin 0.05)                                  fast); stopped during its faults check
+partition, round 5 (hold margin    -0.256       -0.065      the same hold endpoint, worse, and ``scan_in[1]``
+0.12)                                                       to ``coef_word0[4]`` in func and mbist
+top                                +0.213       -0.004      one hold endpoint at the fast corner (line buffer
+                                                            3's read register to its return pipe); lvs cannot
+                                                            judge ``cdec_part`` before it is signed off
+=================================  ===========  ==========  ===================================================
+
+In every round the checks that finished passed otherwise: LVS and routing from round 3 on, DRC, equivalence,
+crossings, gate-level simulation, bench, coverage, mutants, IR and power. The top's sign-off reads its setup
+at +0.213 ns in func and mbist at the slow corner, where the ECO's own report read -0.694 ns. The ECO times
+its repair buffers without wires (``EST-0027``, wire load models), so its figure after repair is not a
+measure, and the read-return select paths are not among the top's 20 worst at sign-off.
+
+The round-5 margin made the partition worse, so the grade's ECO keeps 0.05 ns. The hold endpoint on
+``A_DIN[8]`` is the next fix, a delay cell at that pin by a scripted ECO on the routed database, and the
+top's one hold endpoint (-0.004 ns) likewise. Neither level is signed off, and the own checks on the grade's
+final layouts did not run.

@@ -10,6 +10,9 @@ own 20 MHz clock.
 
 ![Routed top](doc/images/cdec_top_final.png)
 
+[The grade's first routed top](doc/images/cdec_top_g160.png) (`make GRADE=g160 top-final-picture`) shows the
+two pairs of TopMetal2 buses across the logic strip.
+
 The routed top of release 1.2 (`make top-spares-picture` on the databases of the release 1.2 run of commit
 7f31628): the four partitions in a row, the line buffers and the logic strip in the north band, the
 TopMetal2 straps down each partition's south spine, and the band's free rows filled with decap (pale
@@ -103,9 +106,10 @@ on release 1.2's layouts, 160 MHz grade: clock-gated output register, 160 MHz gr
 160 MHz grade: first build of both levels. Release 1.2 above stays the 140 MHz hand-off and its sources are
 unchanged in effect: every grade setting is behind `GRADE=g160`.
 
-**Release 2.0 is not yet released, and neither grade level is signed off yet.** This commit holds the grade's plan, its
-RTL change, its flow and sign-off configurations, and the records of its first build (figures below from
-working-tree runs of this session, named in the run record 160 MHz grade: first build of both levels).
+**Release 2.0 is not released, and neither grade level is signed off yet.** This commit holds the grade's
+plan, its RTL change, its flow and sign-off configurations, and the records of its first build. The figures
+come from working-tree runs of commits 3262d21 to this one, named in the run record 160 MHz grade: first
+build of both levels, not from a fresh clone.
 
 - **Estimate**: on release 1.2's layouts at 6.25 ns one path class failed at each level, `m_axis_tready`
   into the output register at the top (-0.591 ns, 63 endpoints) and one scan output of the partition
@@ -114,12 +118,15 @@ working-tree runs of this session, named in the run record 160 MHz grade: first 
 - **RTL**: the gated output register passes the locked bench at four and two gain lanes, coverage, the
   mutant bars, latency, the X check, random start and the clock-gate check on the grade's RTL, and CI runs
   them. `m_axis_tready` no longer appears among the failing paths at any stage.
-- **Partition**: PART_STATUS
-- **Top**: routed and through its ECO with no routing violation, but setup misses by 0.694 ns on 79
-  endpoints (the ECO's own extraction), all on the readout's read-return select into the FIFO's input
-  register, which the grade's placement put farther apart than release 1.2's did. TOP_STATUS The
-  planned fixes are a later clock for the FIFO's input register and a placement region for the select
-  logic.
+- **Partition**: built with its spares and decap, routed clean after the short repair, and through five
+  sign-off rounds. In round 4 every finished check passed but hold on one coefficient-memory input
+  (`coef_din[8]` to `A_DIN[8]`, -0.023 ns slow, -0.028 ns fast); setup passed. A larger ECO hold margin made it
+  worse (round 5) and was taken back. The faults check was not run to its end after the `g160-rtl` fix.
+- **Top**: routed and through its ECO with no routing violation. Its sign-off run reads setup at +0.213 ns
+  in func and mbist at the slow corner and hold at -0.004 ns on one endpoint at the fast corner (line buffer
+  3's read register to its return pipe); LVS cannot judge the partition before the partition is signed off.
+  Every other check that ran passed. The ECO's own report had read -0.694 ns on the read-return select,
+  but it times its repair buffers without wires.
 - **Not run yet**: the grade's own checks on its final layouts (scan, BIST, latency on the netlist, flat
   timing, EM and IR sum, trunks, clock balance, channels, TM2.bR), its hand-off (`make g160-handoff`), the
   build and sign-off from a fresh clone, `signoff run --release`, and `make signoff` of releases 1.0 to 1.2
@@ -129,8 +136,8 @@ working-tree runs of this session, named in the run record 160 MHz grade: first 
 
 | Target | Specification (grade) | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition PART_SETUP; top -0.694 ns (ECO's extraction, 79 endpoints) | sign-off runs of the grade, `make GRADE=g160 top-eco` |
-| Hold, fast corner too | no negative slack | partition PART_HOLD; top +0.150 ns (ECO's extraction) | same |
+| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition met in round 4 (-0.256 ns in round 5, a scan input delayed by hold cells); top +0.213 ns | grade sign-off runs (run record 160 MHz grade: first build of both levels) |
+| Hold, fast corner too | no negative slack | partition -0.029 ns on one endpoint (round 4); top -0.004 ns on one endpoint | same |
 | Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | unchanged in ns; scan ports 4.4375 ns in the partition | configurations |
 | Partition latency | 10 cycles (14 with two gain lanes) | 10 and 14 on the grade's RTL | `check-latency` on the grade's RTL |
 | Throughput | 66,560 cycles a row, 2,404 rows/s | 66,560 cycles between headers | grade sign-off bench |
