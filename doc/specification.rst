@@ -1080,7 +1080,7 @@ Build of the grade
 The grade runs the release's flow with a few settings of its own, each from a run of the grade (run record
 160 MHz grade: first build of both levels). The partition's ECO buffers every net over 0.1 pF or 1.0 ns at
 its driver, since at 6.25 ns a weak gate on a long wire costs a path over 1 ns well before it reaches the
-release's bounds of 0.2 pF and 2.2 ns, and it repairs hold with 0.12 ns in hand. Where the detailed route
+release's bounds of 0.2 pF and 2.2 ns. Where the detailed route
 ends on a short between a signal and a supply strap over a macro's pin edge, a scripted stage on the routed
 database gives the macro pins a buffer of their own in the row beside the macro, before the ECO. At the top
 the routing stage's own antenna round is left to the ECO's loop, which routes those nets anyway.

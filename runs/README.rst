@@ -58,6 +58,9 @@ g160 top trial         global rte   +0.212      0             +0.049     0      
 g160 part, first       clock tree   +0.111      0             +0.054     not routed   not run   .            g160_build.rst
 g160 part, first       global rte   +0.082      0             +0.028     0            not run   .            g160_build.rst
 g160 part, first       sign-off     -0.391      -0.391        +0.032     0            2 shorts  .            g160_build.rst
+g160 part, round 4     sign-off     met         .             -0.029     0            0         .            g160_build.rst
+g160 part, round 5     sign-off     -0.256      -0.291        -0.065     0            0         .            g160_build.rst
+g160 top, first        sign-off     +0.213      0             -0.004     0            0         .            g160_build.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 
 The run record Top gate-level simulation from random start 2 traces one failing start and has no stage row,
