@@ -145,7 +145,7 @@ build of both levels, not from a fresh clone.
 | Outline | partition at most 881,572 um2, channels 30 um | same outline and floorplan scripts as release 1.2 | grade flow |
 | Peak power | (estimate 313 mW) | partition 60.8 mW (grade sign-off run); top not yet measured | partition sign-off |
 | Supply EM | under 60% at 1.25 x the grade's peak | estimate 48.1% (top Metal1 with the strip buses); not yet measured on the grade | run record 160 MHz grade: band supply grid |
-| Spares | a cluster by the column interface; spare clock and reset near their cluster | 22 clusters, 440 cells, one at the column interface's 47 registers; every spare reset within 27 um of its buffer; one spare clock 226 um from its leaf in this build, which predates the step that moves it | partition build |
+| Spares | a cluster by the column interface; spare clock and reset near their cluster | partition 22 clusters, 440 cells, one at the column interface's 47 registers, one spare clock 226 um from its leaf in this build, which predates the step that moves it; top 25 clusters, 500 cells, every spare clock within 200 um of its leaf; decap 89% of the partition's free rows and 98.2% of the top's | grade build logs |
 
 ## Layout of the repository
 
