@@ -81,6 +81,7 @@ Top
 
 Global placement added 25 spare clusters (500 cells) on the top's tiles, the tree's step moved no spare
 clock, and 84,588 decap cells took 98.2% of the free row area before detailed routing.
+
 The top's first detailed route ended clean after 685 s, but the routing stage's own antenna round then
 re-routed the whole top and stalled for over 30 minutes on one tile, at 40% of its third iteration. It was
 stopped. The grade's top now leaves the antennas to the ECO's loop (``SKIP_ANTENNA_REPAIR_POST_DRT``),
