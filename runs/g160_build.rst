@@ -128,6 +128,11 @@ top                                +0.213       -0.004      one hold endpoint at
                                                             judge ``cdec_part`` before it is signed off
 =================================  ===========  ==========  ===================================================
 
+The top's run also failed drc on 8,192 ``metal1_pin_Offgrid`` markers inside the partitions and levels,
+because no passing run of the partition has judged its GDS yet, so the run checked inside it and found the
+kit's memory cell markers, as release 1.2's working-tree top run did (run record Release 1.2). For the same
+reason it counted the partitions' power as 0 mW, so none of its power, IR or EM figures is used.
+
 In every round the checks that finished passed otherwise: LVS and routing from round 3 on, DRC, equivalence,
 crossings, gate-level simulation, bench, coverage, mutants, IR and power. The top's sign-off reads its setup
 at +0.213 ns in func and mbist at the slow corner, where the ECO's own report read -0.694 ns. The ECO times
