@@ -124,8 +124,10 @@ build of both levels, not from a fresh clone.
   worse (round 5) and was taken back. The faults check was not run to its end after the `g160-rtl` fix.
 - **Top**: routed and through its ECO with no routing violation. Its sign-off run reads setup at +0.213 ns
   in func and mbist at the slow corner and hold at -0.004 ns on one endpoint at the fast corner (line buffer
-  3's read register to its return pipe); LVS cannot judge the partition before the partition is signed off.
-  Every other check that ran passed. The ECO's own report had read -0.694 ns on the read-return select,
+  3's read register to its return pipe). LVS, DRC and levels cannot judge the partition before the
+  partition is signed off (DRC then checks the kit's memory cells inside it and flags their off-grid pin
+  boxes, as in release 1.2's working-tree run), and its power figures count the partitions as 0 mW. The
+  other checks that ran passed. The ECO's own report had read -0.694 ns on the read-return select,
   but it times its repair buffers without wires.
 - **Not run yet**: the grade's own checks on its final layouts (scan, BIST, latency on the netlist, flat
   timing, EM and IR sum, trunks, clock balance, channels, TM2.bR), its hand-off (`make g160-handoff`), the
