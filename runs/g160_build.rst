@@ -139,6 +139,12 @@ at +0.213 ns in func and mbist at the slow corner, where the ECO's own report re
 its repair buffers without wires (``EST-0027``, wire load models), so its figure after repair is not a
 measure, and the read-return select paths are not among the top's 20 worst at sign-off.
 
+Round 5 ran to its end: 29 checks passed, gate-level simulation, DRC, IR, power and mutants among them,
+and it failed slack and faults. Seven of the eight faults now fail their checks as they should. The X
+check's fault (``xprop_unreset_tuser``) patches the output register's reset in ``rtl/``, which the grade's
+``out_stage.patch`` also changes, so ``make g160-rtl`` stops on it and the fault proves nothing for the
+grade; it needs a form of its own on the gated register.
+
 The round-5 margin made the partition worse, so the grade's ECO keeps 0.05 ns. The hold endpoint on
 ``A_DIN[8]`` is the next fix, a delay cell at that pin by a scripted ECO on the routed database, and the
 top's one hold endpoint (-0.004 ns) likewise. Neither level is signed off, and the own checks on the grade's

@@ -121,7 +121,8 @@ build of both levels, not from a fresh clone.
 - **Partition**: built with its spares and decap, routed clean after the short repair, and through five
   sign-off rounds. In round 4 every finished check passed but hold on one coefficient-memory input
   (`coef_din[8]` to `A_DIN[8]`, -0.023 ns slow, -0.028 ns fast); setup passed. A larger ECO hold margin made it
-  worse (round 5) and was taken back. The faults check was not run to its end after the `g160-rtl` fix.
+  worse (round 5) and was taken back. Round 5 ran every check: 29 passed, and seven of the eight faults
+  work on the grade; the X check's fault patch collides with the grade's patch and needs a form of its own.
 - **Top**: routed and through its ECO with no routing violation. Its sign-off run reads setup at +0.213 ns
   in func and mbist at the slow corner and hold at -0.004 ns on one endpoint at the fast corner (line buffer
   3's read register to its return pipe). LVS, DRC and levels cannot judge the partition before the
