@@ -48,7 +48,7 @@ reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 slow_libs = $(SLOW_CELLS) $(foreach m,$(1),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: place part-synth part-floorplan part-place part-picture part-timing part-check part-hold \
-	part-abstract part-cts part-grt part-route part-eco part-short-repair part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-final-views top-final-timing top-cts-timing \
+	part-abstract part-cts part-grt part-route part-eco part-hold-eco part-short-repair part-final part-final-views part-final-timing part-cts-timing top-synth top-floorplan top-place top-picture top-final-picture top-timing top-check top-cts top-grt top-route top-final top-route-timing top-eco top-hold-eco top-final-views top-final-timing top-cts-timing \
 	clean-part clean-top
 
 place: part-place top-place
@@ -199,6 +199,52 @@ part-short-repair:
 	  || { tail -20 $(BUILD)/cdec_part/short_repair.log; exit 1; }
 	grep "^short repair:" $(BUILD)/cdec_part/short_repair.log
 
+# Last hold endpoints of an ECO'd database, by delay cells at their load pins (flow/lib/hold_eco.tcl),
+# in up to three rounds. Each round extracts the database in a session of its own, scales the
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one as sign-off's extraction rules
+# are used, and times every mode in a session of its own (flow/lib/hold_scan.tcl). An endpoint
+# under HOLD_ECO_MARGIN is mended towards HOLD_ECO_TARGET. $(1) block, $(2) slow libraries,
+# $(3) fast libraries, $(4) SDC, $(5) clock nets routed afresh, $(6) 1 where non-default-rule
+# nets are routed afresh too, $(7) fill cells
+HOLD_ECO_MARGIN ?= 0.015
+HOLD_ECO_TARGET ?= 0.035
+HOLD_ECO_MODES := func mbist shift capture
+define hold_eco
+set -e; dir=$(BUILD)/$(1)/hold_eco; mkdir -p $$dir; odb=$(call results,$(1))/6_1_fill.odb; \
+for round in 1 2 3 4; do \
+  ODB=$$odb SPEF=$$dir/nominal.spef RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+    openroad -no_init -exit $(ROOT)/flow/lib/extract.tcl > $$dir/extract_$$round.log 2>&1 \
+    || { tail -20 $$dir/extract_$$round.log; exit 1; }; \
+  grep -q "^\*C_UNIT 1 PF" $$dir/nominal.spef || { echo "hold eco: unexpected C_UNIT in $$dir/nominal.spef"; exit 1; }; \
+  sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $$dir/nominal.spef > $$dir/slow.spef; \
+  sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $$dir/nominal.spef > $$dir/fast.spef; \
+  for corner in fast slow; do \
+    for mode in $(HOLD_ECO_MODES); do \
+      THREADS=2 MODE=$$mode CORNER=$$corner ODB=$$odb SDC=$(4) SPEF=$$dir/$$corner.spef \
+        LIBS="$$(if [ $$corner = slow ]; then echo '$(2)'; else echo '$(3)'; fi)" MARGIN=$(HOLD_ECO_MARGIN) \
+        SETUP_FOR=$$dir/fast_$$round.tsv OUT=$$dir/scan_$${round}_$${mode}_$$corner.tsv \
+        openroad -no_init -exit $(ROOT)/flow/lib/hold_scan.tcl > $$dir/scan_$${round}_$${mode}_$$corner.log 2>&1 & \
+    done; \
+    for mode in $(HOLD_ECO_MODES); do wait -n || { echo "hold eco: a scan failed, see $$dir"; exit 1; }; done; \
+    for mode in $(HOLD_ECO_MODES); do log=$$dir/scan_$${round}_$${mode}_$$corner.log; \
+      grep "^hold scan:" $$log || { tail -20 $$log; exit 1; }; done; \
+    cat $$dir/scan_$${round}_*_$$corner.tsv > $$dir/$${corner}_$$round.tsv; \
+  done; \
+  cat $$dir/fast_$$round.tsv $$dir/slow_$$round.tsv > $$dir/endpoints_$$round.tsv; \
+  if ! grep -q "^hold" $$dir/endpoints_$$round.tsv; then echo "hold eco: round $$round, no endpoint under $(HOLD_ECO_MARGIN) ns"; break; fi; \
+  if [ $$round = 4 ]; then echo "hold eco: endpoints left after three rounds"; break; fi; \
+  THREADS=8 ODB=$$odb OUT_ODB=$$odb ENDPOINTS=$$dir/endpoints_$$round.tsv PREFIX=hold_eco TARGET=$(HOLD_ECO_TARGET) \
+    SETUP_MARGIN=0.15 SLOW_LIBS="$(2)" CLOCK_NETS="$(5)" NDR_NETS=$(6) FILL_CELLS="$(7)" REPORTS=$(call reports,$(1)) \
+    openroad -no_init -exit $(ROOT)/flow/lib/hold_eco.tcl > $$dir/eco_$$round.log 2>&1 \
+    || { tail -20 $$dir/eco_$$round.log; exit 1; }; \
+  grep "^hold eco:" $$dir/eco_$$round.log; \
+  grep -q "^hold eco: written" $$dir/eco_$$round.log || break; \
+done
+endef
+
+part-hold-eco:
+	@$(call hold_eco,cdec_part,$(call corner_libs,slow,$(PART_MACROS)),$(call corner_libs,fast,$(PART_MACROS)),$(PART_SDC),clk ring_clk,0,$(PART_FILL_CELLS))
+
 # Final database, netlist, extracted parasitics and GDS, from the ECO's database
 part-final:
 	$(call orfs,cdec_part) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -328,6 +374,9 @@ top-eco:
 	  openroad -no_init -exit $(ROOT)/flow/cdec_top/eco.tcl > $(BUILD)/cdec_top/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdec_top/eco.log; exit 1; }
 	grep "^eco:\|ANT-000\|^worst slack" $(BUILD)/cdec_top/eco.log
+
+top-hold-eco:
+	@$(call hold_eco,cdec_top,$(call corner_libs,slow,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_slow.lib,$(call corner_libs,fast,$(TOP_MACROS)) $(PART_VIEWS)/cdec_part_fast.lib,$(TOP_SDC),clk ring_clk,1,$(TOP_FILL_CELLS))
 
 # The top's own views for the chip, one corner a session, from constraints without the driving cells
 TOP_VIEWS := $(BUILD)/cdec_top/views

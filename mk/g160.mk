@@ -31,6 +31,7 @@ g160-part-build: g160-rtl
 	$(grade) part-route
 	$(grade) part-short-repair
 	$(grade) part-eco
+	$(grade) part-hold-eco
 	$(grade) part-final
 	$(grade) part-final-views
 
@@ -44,6 +45,7 @@ g160-top-build: g160-rtl
 	$(grade) top-route
 	$(grade) top-route-timing
 	$(grade) top-eco
+	$(grade) top-hold-eco
 	$(grade) top-final TOP_FILL=
 	$(grade) top-final-views
 

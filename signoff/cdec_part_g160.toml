@@ -163,7 +163,7 @@ needs = ["build/g160/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.od
 
 [[fault]]
 name = "xprop_unreset_tuser"
-patch = "tests/faults/unreset_tuser.patch"
+patch = "tests/faults/unreset_tuser_g160.patch"
 command = "make check-xprop GRADE=g160 CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl CHECKS_OUT=build/g160/checks"
 says = "m_axis_tuser is 000000000000000X"
 
