@@ -1084,3 +1084,29 @@ release's bounds of 0.2 pF and 2.2 ns. Where the detailed route
 ends on a short between a signal and a supply strap over a macro's pin edge, a scripted stage on the routed
 database gives the macro pins a buffer of their own in the row beside the macro, before the ECO. At the top
 the routing stage's own antenna round is left to the ECO's loop, which routes those nets anyway.
+
+The last hold endpoints are mended by a scripted stage on each level's routed ECO database (``make
+part-hold-eco`` and ``top-hold-eco``). The ECO repairs hold from the routed extraction, but it times the
+buffers that it adds without wires, and its incremental route moves the wires of the nets that it touches,
+so sign-off found one to four coefficient-memory inputs of the partition 0.02 to 0.07 ns short of hold at a
+flow margin of 0.05 or 0.12 ns, and one register input at the top 0.004 ns short. The stage extracts the
+ECO's database in a session of its own, scales the capacitance by 1.12 at the slow corner and 0.88 at the
+fast one, as sign-off reads the kit's nominal extraction rules, and times every mode at each corner in a
+session of its own. An endpoint under 0.015 ns gets the smallest cell at its load pin whose hold gain covers
+the gap to 0.035 ns within its setup slack less 0.15 ns. The gains (fast corner) and setup costs (slow
+corner) are those measured on the partition's coefficient-memory inputs:
+
+=======================  =========  ==========
+Cell                     Hold gain  Setup cost
+=======================  =========  ==========
+``sg13g2_buf_1``         0.02 ns    0.08 ns
+``sg13g2_dlygate4sd1_1`` 0.04 ns    0.22 ns
+``sg13g2_dlygate4sd2_1`` 0.08 ns    0.32 ns
+``sg13g2_dlygate4sd3_1`` 0.20 ns    0.63 ns
+=======================  =========  ==========
+
+The new cells are legalized with every routed cell locked and their nets routed again, and the stage
+times the result once more, up to three rounds; an endpoint whose cell did not suffice gets the next cell
+up. It mends no output port: its own timing of a port's hold, with the port's reference pin, differs from
+sign-off's port budgets (``m_axis_tvalid`` read -0.030 ns in the stage and +0.190 ns in sign-off on the
+same top), so ports are left to sign-off and listed by the stage as left.

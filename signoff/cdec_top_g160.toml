@@ -24,8 +24,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The grade's partition is signed off into a folder of its own (make g160-signoff-part)
 [[macro]]
 name = "cdec_part"
+report = "build/g160/signoff/cdec_part/report.json"
 lef = "$part_views/cdec_part.lef"
 gds = "$part_views/6_final.gds"
 lib = { slow = "$part_views/cdec_part_slow.lib", typical = "$part_views/cdec_part_typ.lib", fast = "$part_views/cdec_part_fast.lib" }
