@@ -31,6 +31,22 @@ cdec_part_drill,setup_slack_ns,0.757786
 cdec_part_drill,synth_cells,14893
 cdec_part_drill,timed_endpoints,15928
 cdec_part_drill,wire_length_um,794955
+cdec_part_g160,bench_peak_from_ns,1.67266e+06
+cdec_part_g160,bench_peak_to_ns,1.67431e+06
+cdec_part_g160,bench_row_cycles,66560
+cdec_part_g160,cell_area_um2,251498
+cdec_part_g160,core_area_um2,852650
+cdec_part_g160,die_area_um2,881572
+cdec_part_g160,excepted_endpoints,2440
+cdec_part_g160,exceptions,24
+cdec_part_g160,hold_slack_ns,0.015746
+cdec_part_g160,max_delays_ns,56.25
+cdec_part_g160,period_ns,6.25
+cdec_part_g160,power_mw,61.0407
+cdec_part_g160,setup_slack_ns,0.148548
+cdec_part_g160,synth_cells,14893
+cdec_part_g160,timed_endpoints,15942
+cdec_part_g160,wire_length_um,796013
 cdec_top,bench_peak_from_ns,1.79072e+06
 cdec_top,bench_peak_to_ns,1.79261e+06
 cdec_top,bench_row_cycles,66560
