@@ -286,4 +286,15 @@ named in the README.
      - The scripts take the period from ``CLK_PERIOD``, which ``GRADE=g160`` sets, and the grade's checks
        and CI runs pass it.
      - g160-checks, ci-clock-gates-g160, ci-two-lane-g160
-     - passed in CI (clock-gate check and two-lane build at 6.25 ns); g160-checks planned
+     - passed in CI (clock-gate check and two-lane build at 6.25 ns) and in g160-checks on the fresh-clone
+       build of bb241a9
+   * - 33
+     - The grade's band buses were placed on release 1.2's power map. On the grade's own build the sideways
+       gradient lay higher, in the decap rows between line buffers 0 and 1, and the EM check read 75% on 14
+       VSS Metal1 rail segments there, over the 60% bar.
+     - high
+     - A third pair of TopMetal2 buses across the line buffers' band (VSS 165 um, VDD 180 um above the
+       partitions); the grid of that very top re-solved with it reads 54%.
+     - EM check in g160-physical on the rebuilt top
+     - failed on bb241a9 (75%); the fix is committed, its build is listed in the run record 160 MHz grade:
+       build and sign-off from a fresh clone

@@ -997,10 +997,19 @@ those heights. Release 1.2's straps, rails, buses, stubs and taps stay as they a
 8,160 TopVia2 cuts and the four lines, which keep 5 um from each other (TM2.bR). No signal layer is
 touched.
 
-On release 1.2's layout and power the buses bring the top to 42.0% (VSS) and 28.1% (VDD), so we expect
+On release 1.2's layout and power the buses bring the top to 42.0% (VSS) and 28.1% (VDD), so we expected
 48.1% and 32.1% at the grade, with TopVia2 at 27.7%. The top's static IR drop at peak falls to 3.58 mV
 (VDD) and 3.22 mV (VSS), or 4.09 mV and 3.68 mV (0.34% and 0.31%) at the grade, within the top's
-9.6 mV. These are estimates until the grade's own power, IR and EM runs.
+9.6 mV.
+
+The grade's own build (run record 160 MHz grade: build and sign-off from a fresh clone) drew 313.2 mW at
+peak and read 4.12 mV and 3.68 mV of drop, as expected, but 75% on VSS Metal1 at 1.25 times peak power:
+its power map put the sideways gradient higher in the band, in the decap rows between line buffers 0 and
+1, above the four buses, where release 1.2's estimate read 48.1% at (1840.8, 790.4) um. The grade
+therefore adds a third pair of buses across the line buffers' band, VSS at 706.64 um and VDD at 721.64 um
+(165 and 180 um above the partitions), crossing the line buffers' TopMetal1 straps as the others cross
+the band's. On the grade's own top and power the grid with that pair reads 54% (VSS) and 35% (VDD) on
+Metal1, TopVia2 28% and TopMetal2 10%, with drops of 4.08 mV and 3.65 mV.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~

@@ -149,3 +149,6 @@ The round-5 margin made the partition worse, so the grade's ECO keeps 0.05 ns. T
 ``A_DIN[8]`` is the next fix, a delay cell at that pin by a scripted ECO on the routed database, and the
 top's one hold endpoint (-0.004 ns) likewise. Neither level is signed off, and the own checks on the grade's
 final layouts did not run.
+
+The hold endpoints above were then mended by a scripted stage after each level's ECO, and the grade was
+built and signed off from a fresh clone (run record 160 MHz grade: build and sign-off from a fresh clone).

@@ -10,8 +10,9 @@ own 20 MHz clock.
 
 ![Routed top](doc/images/cdec_top_final.png)
 
-[The grade's first routed top](doc/images/cdec_top_g160.png) (`make GRADE=g160 top-final-picture`) shows the
-two pairs of TopMetal2 buses across the logic strip.
+[The 160 MHz grade's routed top](doc/images/cdec_top_g160.png) (the fresh-clone build of commit bb241a9,
+drawn as `make GRADE=g160 top-final-picture` draws it) shows the two pairs of TopMetal2 buses across the
+logic strip.
 
 The routed top of release 1.2 (`make top-spares-picture` on the databases of the release 1.2 run of commit
 7f31628): the four partitions in a row, the line buffers and the logic strip in the north band, the
@@ -20,6 +21,9 @@ yellow). [The partition](doc/images/cdec_part_spares.png) (`make part-spares-pic
 clusters in magenta between the macro rows.
 
 ## Status
+
+The 160 MHz grade (release 2.0) is signed off at both levels but not released: its top misses the supply EM
+bar on one rail (section The 160 MHz grade below).
 
 **Release 1.2 is commit 7f31628.** It adds spare-cell clusters and decap to both levels as an ECO on
 release 1.1's final databases (specification, section ECO readiness; run record Spare cells and decap on
@@ -100,55 +104,52 @@ the same outline, pins, latency and EM bar. Its RTL is release 1.1's with one ch
 `eco/g160/out_stage.patch`, which clocks the readout's 66-bit output register through a gate enabled by its
 load condition, so that `m_axis_tready` reaches three pins instead of 66 load muxes. `make g160-rtl` applies
 it to a copy in `build/g160/rtl`, and every flow target runs for the grade with `GRADE=g160`; `make
-g160-signoff` builds and signs off both levels and runs the own checks on them. The plan is in the
-specification, section The 160 MHz grade, and the records are the run records Estimate of the 160 MHz grade
-on release 1.2's layouts, 160 MHz grade: clock-gated output register, 160 MHz grade: band supply grid and
-160 MHz grade: first build of both levels. Release 1.2 above stays the 140 MHz hand-off and its sources are
-unchanged in effect: every grade setting is behind `GRADE=g160`.
+g160-signoff` builds and signs off both levels and runs the own checks and the hand-off on them (about 3.5
+hours on 15 cores). The plan is in the specification, section The 160 MHz grade, and the records are the run
+records Estimate of the 160 MHz grade on release 1.2's layouts, 160 MHz grade: clock-gated output register,
+160 MHz grade: band supply grid, 160 MHz grade: first build of both levels and 160 MHz grade: build and
+sign-off from a fresh clone. Release 1.2 above stays the 140 MHz hand-off, and its sources are unchanged in
+effect: every grade setting is behind `GRADE=g160`, and `make signoff` in a fresh clone of d5a2608 rebuilt
+releases 1.0 to 1.2 to final DEF files equal line for line to release 1.2's and passed.
 
-**Release 2.0 is not released, and neither grade level is signed off yet.** This commit holds the grade's
-plan, its RTL change, its flow and sign-off configurations, and the records of its first build. The figures
-come from working-tree runs of commits 3262d21 to this one, named in the run record 160 MHz grade: first
-build of both levels, not from a fresh clone.
+**Release 2.0 is not released.** Both grade levels are signed off, but the top misses the supply EM bar on
+one rail, and the fix is committed without a finished build behind it. The figures below come from the
+fresh-clone build of commit bb241a9 (`make g160-signoff SIGNOFF_FLAGS=--record`, empty build folder and
+home) and the release runs of commit ca333ff on that build, unless a row says otherwise.
 
-- **Estimate**: on release 1.2's layouts at 6.25 ns one path class failed at each level, `m_axis_tready`
-  into the output register at the top (-0.591 ns, 63 endpoints) and one scan output of the partition
-  (-0.002 ns). The grade's estimate is 313 mW at peak, and the top's Metal1 EM would have read 62.7%; two
-  pairs of TopMetal2 buses across the logic strip bring that estimate to 48.1%.
-- **RTL**: the gated output register passes the locked bench at four and two gain lanes, coverage, the
-  mutant bars, latency, the X check, random start and the clock-gate check on the grade's RTL, and CI runs
-  them. `m_axis_tready` no longer appears among the failing paths at any stage.
-- **Partition**: built with its spares and decap, routed clean after the short repair, and through five
-  sign-off rounds. In round 4 every finished check passed but hold on one coefficient-memory input
-  (`coef_din[8]` to `A_DIN[8]`, -0.023 ns slow, -0.028 ns fast); setup passed. A larger ECO hold margin made it
-  worse (round 5) and was taken back. Round 5 ran every check: 29 passed, and seven of the eight faults
-  work on the grade; the X check's fault patch collides with the grade's patch and needs a form of its own.
-- **Top**: routed and through its ECO with no routing violation. Its sign-off run reads setup at +0.213 ns
-  in func and mbist at the slow corner and hold at -0.004 ns on one endpoint at the fast corner (line buffer
-  3's read register to its return pipe). LVS, DRC and levels cannot judge the partition before the
-  partition is signed off (DRC then checks the kit's memory cells inside it and flags their off-grid pin
-  boxes, as in release 1.2's working-tree run), and its power figures count the partitions as 0 mW. The
-  other checks that ran passed. The ECO's own report had read -0.694 ns on the read-return select,
-  but it times its repair buffers without wires.
-- **Not run yet**: the grade's own checks on its final layouts (scan, BIST, latency on the netlist, flat
-  timing, EM and IR sum, trunks, clock balance, channels, TM2.bR), its hand-off (`make g160-handoff`), the
-  build and sign-off from a fresh clone, `signoff run --release`, and `make signoff` of releases 1.0 to 1.2
-  at this commit. The grade's settings are all behind `GRADE=g160` and the shared spare-cluster code gives
-  release 1.2's spares unchanged (checked by a rebuild of that stage), but the full release 1.2 rebuild was
-  not repeated.
+- **`cdec_part_g160` is signed off**: `SIGNOFF PASS cdec_part_g160` in the fresh clone (30 checks) and in
+  `signoff run --release` (32 checks, lock, faults and record included). Setup +0.149 ns, hold +0.016 ns.
+  A scripted stage after the ECO mended the last 12 coefficient-memory hold endpoints with delay cells.
+- **`cdec_top_g160` is signed off**: `SIGNOFF PASS cdec_top_g160` in the fresh clone (30 checks, levels,
+  lvs and drc judging the signed-off partition). Setup +0.248 ns, hold +0.056 ns, 313.2 mW at peak.
+  `signoff run --release` of commit ca333ff on that build: `SIGNOFF PASS` at both levels (32 checks each).
+- **Own checks**: scan, X check, latency (10 and 14 cycles, and 10 on the final netlist), BIST on the final
+  netlists, random start, clock gates, TM2.bR, trunks, channels, clock balance, IR sum and flat timing in
+  every mode and corner pass on the grade's final layouts, and the hand-off is written.
+- **Open: supply EM at the top.** The EM check reads 75% of the LEF's DC limit on 14 VSS Metal1 rail
+  segments in the decap rows between line buffers 0 and 1 at 1.25 times peak power (bar 60%); every other
+  layer and via passes. The grid of that top, drawn again with a third pair of TopMetal2 buses across the
+  line buffers' band and solved with sign-off's power and sources, reads 54% (VSS) and 35% (VDD). Commit
+  8dedb2a adds that pair to the grade's flow; the top rebuilt with it on the same partition had not finished
+  at this commit.
+- **Not run**: the whole grade build from a fresh clone of 8dedb2a or later (the top was rebuilt on the
+  clone's partition, whose inputs that commit does not change), `signoff run --release` of a top with the
+  third pair, and the kit's extra DRC rules at the top (left out, as at release 1.2's release).
 
 | Target | Specification (grade) | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition met in round 4 (-0.256 ns in round 5, a scan input delayed by hold cells); top +0.213 ns | grade sign-off runs (run record 160 MHz grade: first build of both levels) |
-| Hold, fast corner too | no negative slack | partition -0.029 ns on one endpoint (round 4); top -0.004 ns on one endpoint | same |
-| Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | unchanged in ns; scan ports 4.4375 ns in the partition | configurations |
-| Partition latency | 10 cycles (14 with two gain lanes) | 10 and 14 on the grade's RTL | `check-latency` on the grade's RTL |
-| Throughput | 66,560 cycles a row, 2,404 rows/s | 66,560 cycles between headers | grade sign-off bench |
-| Function | locked bench, 90% coverage, mutant bars | 12 of 12 runs at each level, lines 98.2 to 98.4%, branches 97.0 to 97.3%, mutants within the bars | grade sign-off runs (function groups) |
-| Outline | partition at most 881,572 um2, channels 30 um | same outline and floorplan scripts as release 1.2 | grade flow |
-| Peak power | (estimate 313 mW) | partition 60.8 mW (grade sign-off run); top not yet measured | partition sign-off |
-| Supply EM | under 60% at 1.25 x the grade's peak | estimate 48.1% (top Metal1 with the strip buses); not yet measured on the grade | run record 160 MHz grade: band supply grid |
-| Spares | a cluster by the column interface; spare clock and reset near their cluster | partition 22 clusters, 440 cells, one at the column interface's 47 registers, one spare clock 226 um from its leaf in this build, which predates the step that moves it; top 25 clusters, 500 cells, every spare clock within 200 um of its leaf; decap 89% of the partition's free rows and 98.2% of the top's | grade build logs |
+| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition +0.149 ns, top +0.248 ns; flat over both levels +0.171 ns | fresh-clone sign-off runs of bb241a9; `make g160-physical` |
+| Hold, fast corner too | no negative slack | partition +0.016 ns, top +0.056 ns; flat +0.018 ns | same |
+| Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | met in every mode at every corner (sign-off's slack) | same |
+| Partition latency | 10 cycles (14 with two gain lanes) | 10 and 14 on the RTL, 10 on the final netlist | `make g160-checks` |
+| Throughput | 66,560 cycles a row, 2,404 rows/s | 66,560 cycles between headers | sign-off bench |
+| Function | locked bench, 90% coverage, mutant bars | lines 98.4% and 98.2%, branches 97.0% and 97.3%, mutants within the bars at both levels | sign-off runs |
+| Outline | partition at most 881,572 um2, channels 30 um | 881,572 um2, widest channel 29.84 um | sign-off size; channels check |
+| Peak power | (estimate 313 mW) | 313.2 mW for the block, 61.0 mW a partition | top and partition sign-off |
+| Static IR drop | 2% per rail at 1.25 x peak | 0.53% (VDD) and 0.46% (VSS) over both levels | `make g160-physical` (IR sum) |
+| Supply EM | under 60% at 1.25 x peak on every strap, via and rail | **top VSS Metal1 75% (missed)**; VDD Metal1 39%, TopVia2 28%, partition 20% at most; 54% on the same top with the third bus pair (re-solved grid) | EM check; run record 160 MHz grade: build and sign-off from a fresh clone |
+| Trunks, scan, BIST | twice default width and spacing; 8 chains a level within 10%; BIST on every macro | pass | `make g160-checks`, `make g160-physical` |
+| Spares and decap | a cluster by the column interface; spare clock and reset near their cluster | 22 clusters in the partition (one at the column interface's 47 registers, one spare clock moved to a leaf 96 um away), 25 at the top; decap 89.0% and 98.2% of the free rows | build logs |
 
 ## Layout of the repository
 
