@@ -155,7 +155,11 @@ Top rebuilt with the third pair of buses
 Commit 8dedb2a was cloned afresh (empty home) and given a copy of the first clone's RTL copy, partition
 build and partition sign-off folder, since that commit changes none of the partition's inputs. It then ran
 ``make g160-top-build``, ``g160-signoff-top``, ``g160-checks``, ``g160-physical`` and ``g160-handoff``
-from 02:01. That build had not finished when this record was written.
+from 02:01. Its ECO read the same figures as the first top's but one (-0.598 ns for -0.597 ns before
+repair). Its sign-off run's IR solution, judged by ``make check-em`` by hand once the run had written it
+(03:54), passes: VSS Metal1 54% at (1842.67, 722.37) um, VDD Metal1 35%, VDD Metal5 24%, TopVia2 28%,
+TopMetal2 10%, 0 segments or vias over 60%. The rest of that build's sign-off, its own checks and a
+``--release`` run of its top had not finished when this paragraph was written.
 
 signoff run --release
 ---------------------

@@ -130,8 +130,9 @@ home) and the release runs of commit ca333ff on that build, unless a row says ot
   segments in the decap rows between line buffers 0 and 1 at 1.25 times peak power (bar 60%); every other
   layer and via passes. The grid of that top, drawn again with a third pair of TopMetal2 buses across the
   line buffers' band and solved with sign-off's power and sources, reads 54% (VSS) and 35% (VDD). Commit
-  8dedb2a adds that pair to the grade's flow; the top rebuilt with it on the same partition had not finished
-  at this commit.
+  8dedb2a adds that pair to the grade's flow. The top rebuilt with it on the same partition reads 54% and 35%
+  in the EM check on its sign-off run's IR solution; the rest of that build's checks had not finished at this
+  commit.
 - **Not run**: the whole grade build from a fresh clone of 8dedb2a or later (the top was rebuilt on the
   clone's partition, whose inputs that commit does not change), `signoff run --release` of a top with the
   third pair, and the kit's extra DRC rules at the top (left out, as at release 1.2's release).
