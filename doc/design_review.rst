@@ -296,5 +296,5 @@ named in the README.
      - A third pair of TopMetal2 buses across the line buffers' band (VSS 165 um, VDD 180 um above the
        partitions); the grid of that very top re-solved with it reads 54%.
      - EM check in g160-physical on the rebuilt top
-     - failed on bb241a9 (75%); the fix is committed, its build is listed in the run record 160 MHz grade:
-       build and sign-off from a fresh clone
+     - failed on bb241a9 (75%); passed on the top rebuilt at 8dedb2a (54%), run record 160 MHz grade: build
+       and sign-off from a fresh clone

@@ -567,31 +567,28 @@ interface differs only in the figures that follow the period (interface specific
 MHz grade). ``make g160-handoff`` writes its hand-off into ``build/g160/handoff``, with the same files as
 above: timing views at 6.25 ns written one corner a session from constraints without driving cells,
 netlists, SPEF, SDC per mode, pin orders, spares, the BIST log, and IR and EM at 1.25 times the grade's own
-peak power with the taps' currents.
+peak power with the taps' currents. The hand-off's own checks passed on release 2.0's layouts.
 
-The grade is not released, so no grade figure here is yet for integration. The figures below come from the
-fresh-clone build of commit bb241a9, whose two levels passed sign-off and whose top then missed the EM bar
-on one rail (run record 160 MHz grade: build and sign-off from a fresh clone). Its grid gains a third pair
-of TopMetal2 buses across the line buffers' band in commit 8dedb2a, which changes the top's supply
-network and its currents, but not its pins, taps or signal wiring.
+The figures below are release 2.0's: its partition from the fresh-clone build of commit bb241a9 and its
+top from the build of commit 8dedb2a, whose grid has a third pair of TopMetal2 buses across the line
+buffers' band (run record 160 MHz grade: build and sign-off from a fresh clone). The first top, without
+that pair, read 75% on one VSS Metal1 rail and was not released.
 
 ==============================  ==============================================  ============================
 At 1.25 x peak power            Value                                           Run
 ==============================  ==============================================  ============================
 power                           391.5 mW (313.2 mW at peak; 61.0 mW a           grade top and partition
-                                partition)                                      runs of bb241a9
+                                partition)                                      sign-off runs
 current per rail at 1.2 V       326.3 mA (261.0 mA at peak)                     same
-VDD taps, west to east          43.1, 47.3, 60.2, 59.0, 51.1 and 65.5 mA        grade top run of bb241a9
-VSS taps, west to east          65.5, 52.6, 57.1, 62.4, 47.6 and 41.1 mA        same
+VDD taps, west to east          43.4, 47.5, 59.4, 59.5, 51.6 and 64.8 mA        grade top run
+VSS taps, west to east          65.5, 52.6, 57.1, 62.1, 47.6 and 41.2 mA        same
 static IR drop, top             0.43% (VDD) and 0.38% (VSS)                     same
 static IR drop, both added      0.53% (VDD) and 0.46% (VSS), limit 2%           grade IR sum
-EM at the top, worst            VSS Metal1 75% (over the 60% bar, 14            grade EM check on bb241a9
-                                segments), VDD Metal1 39%, TopVia2 28%,
-                                every other layer and via 19% or less
-EM at the top, third bus pair   VSS Metal1 54%, VDD Metal1 35%, TopVia2 28%     grid re-solved on the same
-                                                                                top
-EM in the partition, worst      Metal1 19%, every other layer and via 4% or     grade EM check
-                                less
+EM at the top, worst            VSS Metal1 54%, VDD Metal1 35%, TopVia2 28%,    grade EM check
+                                Metal5 24%, Metal4 20%, every other layer and
+                                via under 20%
+EM in the partition, worst      Metal1 19%, cell fingers 20%, every other       grade EM check
+                                layer and via 4% or less
 ==============================  ==============================================  ============================
 
 The partition's decap leakage at 125 C is as in section Decoupling capacitance: the grade places the same

@@ -1009,7 +1009,8 @@ its power map put the sideways gradient higher in the band, in the decap rows be
 therefore adds a third pair of buses across the line buffers' band, VSS at 706.64 um and VDD at 721.64 um
 (165 and 180 um above the partitions), crossing the line buffers' TopMetal1 straps as the others cross
 the band's. On the grade's own top and power the grid with that pair reads 54% (VSS) and 35% (VDD) on
-Metal1, TopVia2 28% and TopMetal2 10%, with drops of 4.08 mV and 3.65 mV.
+Metal1, TopVia2 28% and TopMetal2 10%, with drops of 4.08 mV and 3.65 mV, and the top built again with it
+(release 2.0) reads the same in its sign-off run and the EM check.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~

@@ -63,6 +63,7 @@ g160 part, round 5     sign-off     -0.256      -0.291        -0.065     0      
 g160 top, first        sign-off     +0.213      0             -0.004     0            0         .            g160_build.rst
 g160 part, clone       sign-off     +0.149      0             +0.016     0            0         .            g160_fresh_clone.rst
 g160 top, clone        sign-off     +0.248      0             +0.056     0            0         .            g160_fresh_clone.rst
+g160 top, rebuilt      sign-off     +0.248      0             +0.056     0            0         .            g160_fresh_clone.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 
 The run record Top gate-level simulation from random start 2 traces one failing start and has no stage row,
@@ -70,5 +71,6 @@ nor do the records Functional ECO for the late column interface error (its devel
 interface errors on release 1.0 and 1.1 (bench runs). The record EM check: rail current through pin fingers
 judges the currents of release 1.2's first run again and has no stage row either, nor does the grid
 study in the record 160 MHz grade: band supply grid. The rows g160 part and top, clone are the grade's
-fresh-clone build of commit bb241a9 (record 160 MHz grade: build and sign-off from a fresh clone). The rows release 1.2 part
+fresh-clone build of commit bb241a9, and g160 top, rebuilt the top of commit 8dedb2a on that partition
+(record 160 MHz grade: build and sign-off from a fresh clone). The rows release 1.2 part
 and top are the run of commit 7f31628; the first run, of commit 7231365, gave the same figures.

@@ -155,11 +155,34 @@ Top rebuilt with the third pair of buses
 Commit 8dedb2a was cloned afresh (empty home) and given a copy of the first clone's RTL copy, partition
 build and partition sign-off folder, since that commit changes none of the partition's inputs. It then ran
 ``make g160-top-build``, ``g160-signoff-top``, ``g160-checks``, ``g160-physical`` and ``g160-handoff``
-from 02:01. Its ECO read the same figures as the first top's but one (-0.598 ns for -0.597 ns before
-repair). Its sign-off run's IR solution, judged by ``make check-em`` by hand once the run had written it
-(03:54), passes: VSS Metal1 54% at (1842.67, 722.37) um, VDD Metal1 35%, VDD Metal5 24%, TopVia2 28%,
-TopMetal2 10%, 0 segments or vias over 60%. The rest of that build's sign-off, its own checks and a
-``--release`` run of its top had not finished when this paragraph was written.
+from 02:01 to 04:21. Its ECO read the same figures as the first top's but one (-0.598 ns for -0.597 ns
+before repair), and its last hold stage made no edit. Its sign-off run (03:31 to 03:56)::
+
+   SIGNOFF PASS cdec_top_g160: 30 passed; not applicable: lock, frozen, rebuilt, record
+
+``signoff run signoff/cdec_top_g160.toml --release`` ran on commit dba910d in a third clone under the
+project's working area, whose ``build`` is a link to this one's, beside that sign-off run (03:31 to 04:05)::
+
+   SIGNOFF PASS cdec_top_g160: 32 passed; not applicable: frozen, rebuilt
+
+Its ``record`` check compared the first top's rows in ``runs/signoff.csv`` and passed; the rows are now this
+top's own (setup +0.248 ns, hold +0.056 ns, 313.2 mW). ``make g160-checks``, ``g160-physical`` and
+``g160-handoff`` then passed, every check of the first build with the same figures, and now EM too:
+
+- EM at 1.25 times peak power: VSS Metal1 54% at (1842.67, 722.37) um, VDD Metal1 35%, TopVia2 28%, Metal5
+  24%, Metal4 20%, TopMetal2 10%, every other layer and via of both levels under 20%; 0 segments or vias
+  over 60%.
+- TM2.bR: 48 TopMetal2 polygons (two more), no two closer than 5 um over more than 50 um.
+- IR sum over both levels: 0.526% (VDD) and 0.456% (VSS); the top alone 0.425% and 0.380% at 1.25 times
+  peak.
+- Flat timing: 0 failing endpoints, setup +0.171 ns, hold +0.018 ns; clock balance 0.017 ns (``clk``) and
+  0.029 ns (``ring_clk``); channels 29.84 um; trunks, scan, X check, latency, BIST and random start as in
+  the first build.
+- The hand-off's ``ir_em.txt`` of the top: verdict PASS.
+
+Release 2.0 is this top with the first clone's partition: the partition from the fresh clone of bb241a9
+and its ``--release`` run above, the top from the clone of 8dedb2a. The partition's inputs are the same at
+both commits, but the whole grade was not built again from one clone of 8dedb2a.
 
 signoff run --release
 ---------------------
@@ -210,9 +233,8 @@ release 1.2 build kept on this machine (run record Release 1.2), so the rebuild 
 What was not run
 ----------------
 
-- The whole grade build from a fresh clone of a commit with the third bus pair: the top was rebuilt on the
-  first clone's partition (above), whose inputs 8dedb2a does not change.
-- ``signoff run --release`` of a top with the third bus pair.
+- The whole grade build from one fresh clone of a commit with the third bus pair: the top was rebuilt on
+  the first clone's partition (above), whose inputs 8dedb2a does not change.
 - The kit's extra DRC rules at the top (``extra_rules = false``, as at release 1.2's release); the partition's
   first sign-off run ran them, its release run did not (a release of over 10,000 cells).
 - The stricter antenna deck of the sign-off notes was not run on the grade's GDS.

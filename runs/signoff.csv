@@ -66,16 +66,16 @@ cdec_top,wire_length_um,1.86668e+06
 cdec_top_g160,bench_peak_from_ns,1.67266e+06
 cdec_top_g160,bench_peak_to_ns,1.67431e+06
 cdec_top_g160,bench_row_cycles,66560
-cdec_top_g160,cell_area_um2,286802
+cdec_top_g160,cell_area_um2,286829
 cdec_top_g160,core_area_um2,5.46387e+06
 cdec_top_g160,die_area_um2,5.53131e+06
 cdec_top_g160,excepted_endpoints,5094
 cdec_top_g160,exceptions,24
-cdec_top_g160,hold_slack_ns,0.055706
+cdec_top_g160,hold_slack_ns,0.055566
 cdec_top_g160,max_delays_ns,56.25
 cdec_top_g160,period_ns,6.25
-cdec_top_g160,power_mw,313.202
-cdec_top_g160,setup_slack_ns,0.248239
+cdec_top_g160,power_mw,313.196
+cdec_top_g160,setup_slack_ns,0.24829
 cdec_top_g160,synth_cells,6736
 cdec_top_g160,timed_endpoints,26840
-cdec_top_g160,wire_length_um,1.91481e+06
+cdec_top_g160,wire_length_um,1.91506e+06

@@ -10,9 +10,9 @@ own 20 MHz clock.
 
 ![Routed top](doc/images/cdec_top_final.png)
 
-[The 160 MHz grade's routed top](doc/images/cdec_top_g160.png) (the fresh-clone build of commit bb241a9,
-drawn as `make GRADE=g160 top-final-picture` draws it) shows the two pairs of TopMetal2 buses across the
-logic strip.
+[The 160 MHz grade's routed top](doc/images/cdec_top_g160.png) (release 2.0's top, built in a fresh clone
+of commit 8dedb2a, drawn as `make GRADE=g160 top-final-picture` draws it) has two pairs of TopMetal2 buses
+across the logic strip and a third across the line buffers' band.
 
 The routed top of release 1.2 (`make top-spares-picture` on the databases of the release 1.2 run of commit
 7f31628): the four partitions in a row, the line buffers and the logic strip in the north band, the
@@ -22,8 +22,8 @@ clusters in magenta between the macro rows.
 
 ## Status
 
-The 160 MHz grade (release 2.0) is signed off at both levels but not released: its top misses the supply EM
-bar on one rail (section The 160 MHz grade below).
+**Release 2.0, the 160 MHz grade, is commit 8dedb2a** (section The 160 MHz grade below). Release 1.2
+stays the 140 MHz grade.
 
 **Release 1.2 is commit 7f31628.** It adds spare-cell clusters and decap to both levels as an ECO on
 release 1.1's final databases (specification, section ECO readiness; run record Spare cells and decap on
@@ -67,6 +67,7 @@ release 1.0), and the late-error fix of release 1.1, kept as `eco/late_error.pat
 | 1.0 | `7816f47` (sources of `6aa8aa0`), README completed in `df31efe` | both levels built from the RTL frozen at `5dff213` with one fix (`ec984b5`); `make signoff` from a fresh clone and `signoff run --release` gave `SIGNOFF PASS` at both levels (run record Release 1.0) |
 | 1.1 | `43e63ea` (sources), records after it | a functional ECO on release 1.0's final databases: every column interface error flags its own row's header (design review row 27), and scan capture has a timing mode (row 29) |
 | 1.2 | `7f31628` (sources), records after it | spare-cell clusters and decap in both levels, an ECO on release 1.1's final databases; no function change. The first release run, of `7231365`, failed the EM check that `7f31628` corrects |
+| 2.0 | `8dedb2a` (sources), records after it | the 160 MHz grade (6.25 ns), rebuilt from release 1.1's RTL with the clock-gated output register at both levels; partition from a fresh clone of `bb241a9` (same partition inputs), top from a fresh clone of `8dedb2a` after the first top missed the EM bar; `signoff run --release` gave `SIGNOFF PASS` at both levels (run record 160 MHz grade: build and sign-off from a fresh clone) |
 
 Releases 1.0 and 1.1 stay buildable: `rtl/` and the flow are as released, `make signoff` builds release 1.0
 first, release 1.1 is the patch `eco/late_error.patch` (applied by `make eco-rtl` to a copy in
@@ -97,7 +98,7 @@ first, release 1.1 is the patch `eco/late_error.patch` (applied by `make eco-rtl
 | Function | bench, 90% coverage, mutant bars | 12 runs pass at each level; lines 98.4% and branches 97.0% (partition), 98.2% and 97.3% (top); mutants pass; gate-level runs pass from every start | release 1.2 sign-off runs |
 | DRC, LVS | clean | both levels clean (KLayout deck, no waiver) | release 1.2 sign-off runs |
 
-## The 160 MHz grade (release 2.0, in progress)
+## The 160 MHz grade (release 2.0)
 
 The 160 MHz grade is the same block at 6.25 ns (2,404 rows/s), rebuilt from its own RTL at both levels on
 the same outline, pins, latency and EM bar. Its RTL is release 1.1's with one change,
@@ -112,34 +113,34 @@ sign-off from a fresh clone. Release 1.2 above stays the 140 MHz hand-off, and i
 effect: every grade setting is behind `GRADE=g160`, and `make signoff` in a fresh clone of d5a2608 rebuilt
 releases 1.0 to 1.2 to final DEF files equal line for line to release 1.2's and passed.
 
-**Release 2.0 is not released.** Both grade levels are signed off, but the top misses the supply EM bar on
-one rail, and the fix is committed without a finished build behind it. The figures below come from the
-fresh-clone build of commit bb241a9 (`make g160-signoff SIGNOFF_FLAGS=--record`, empty build folder and
-home) and the release runs of commit ca333ff on that build, unless a row says otherwise.
+**Release 2.0 is commit 8dedb2a.** Its partition comes from a fresh clone of bb241a9 (`make g160-signoff
+SIGNOFF_FLAGS=--record`, empty build folder and home), whose partition inputs are those of 8dedb2a; its top
+was built again in a fresh clone of 8dedb2a on that partition, after the first top missed the EM bar, with a
+third pair of TopMetal2 buses. The commits after 8dedb2a add records, documents and the README. The figures
+below come from those builds and their release runs (run record 160 MHz grade: build and sign-off from a
+fresh clone).
 
 - **`cdec_part_g160` is signed off**: `SIGNOFF PASS cdec_part_g160` in the fresh clone (30 checks) and in
   `signoff run --release` (32 checks, lock, faults and record included). Setup +0.149 ns, hold +0.016 ns.
   A scripted stage after the ECO mended the last 12 coefficient-memory hold endpoints with delay cells.
-- **`cdec_top_g160` is signed off**: `SIGNOFF PASS cdec_top_g160` in the fresh clone (30 checks, levels,
-  lvs and drc judging the signed-off partition). Setup +0.248 ns, hold +0.056 ns, 313.2 mW at peak.
-  `signoff run --release` of commit ca333ff on that build: `SIGNOFF PASS` at both levels (32 checks each).
+- **`cdec_top_g160` is signed off**: `SIGNOFF PASS cdec_top_g160` (30 checks, levels, lvs and drc judging
+  the signed-off partition) and `signoff run --release` (32 checks). Setup +0.248 ns, hold +0.056 ns,
+  313.2 mW at peak.
 - **Own checks**: scan, X check, latency (10 and 14 cycles, and 10 on the final netlist), BIST on the final
-  netlists, random start, clock gates, TM2.bR, trunks, channels, clock balance, IR sum and flat timing in
-  every mode and corner pass on the grade's final layouts, and the hand-off is written.
-- **Open: supply EM at the top.** The EM check reads 75% of the LEF's DC limit on 14 VSS Metal1 rail
-  segments in the decap rows between line buffers 0 and 1 at 1.25 times peak power (bar 60%); every other
-  layer and via passes. The grid of that top, drawn again with a third pair of TopMetal2 buses across the
-  line buffers' band and solved with sign-off's power and sources, reads 54% (VSS) and 35% (VDD). Commit
-  8dedb2a adds that pair to the grade's flow. The top rebuilt with it on the same partition reads 54% and 35%
-  in the EM check on its sign-off run's IR solution; the rest of that build's checks had not finished at this
-  commit.
-- **Not run**: the whole grade build from a fresh clone of 8dedb2a or later (the top was rebuilt on the
-  clone's partition, whose inputs that commit does not change), `signoff run --release` of a top with the
-  third pair, and the kit's extra DRC rules at the top (left out, as at release 1.2's release).
+  netlists, random start, clock gates, TM2.bR, trunks, channels, clock balance, EM, IR sum and flat timing
+  in every mode and corner pass on the grade's final layouts, and the hand-off is written
+  (`build/g160/handoff`).
+- **EM took a second grid**: the first top (bb241a9) read 75% of the LEF's DC limit on 14 VSS Metal1 rail
+  segments in the decap rows between line buffers 0 and 1, over the 60% bar, though it passed sign-off and
+  `--release`. The third bus pair across the line buffers' band brings the rebuilt top to 54% (VSS) and 35%
+  (VDD) on Metal1.
+- **Not run**: the whole grade built again from one fresh clone of 8dedb2a (the top was rebuilt on the
+  first clone's partition), and the kit's extra DRC rules at the top (left out, as at release 1.2's
+  release).
 
 | Target | Specification (grade) | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition +0.149 ns, top +0.248 ns; flat over both levels +0.171 ns | fresh-clone sign-off runs of bb241a9; `make g160-physical` |
+| Clock, setup | 6.25 ns at 1.08 V 125 C with 5% OCV | partition +0.149 ns, top +0.248 ns; flat over both levels +0.171 ns | grade sign-off runs (partition bb241a9, top 8dedb2a); `make g160-physical` |
 | Hold, fast corner too | no negative slack | partition +0.016 ns, top +0.056 ns; flat +0.018 ns | same |
 | Port budgets | 2.9 ns south, 3.6 ns north, 22 ns ring | met in every mode at every corner (sign-off's slack) | same |
 | Partition latency | 10 cycles (14 with two gain lanes) | 10 and 14 on the RTL, 10 on the final netlist | `make g160-checks` |
@@ -148,7 +149,7 @@ home) and the release runs of commit ca333ff on that build, unless a row says ot
 | Outline | partition at most 881,572 um2, channels 30 um | 881,572 um2, widest channel 29.84 um | sign-off size; channels check |
 | Peak power | (estimate 313 mW) | 313.2 mW for the block, 61.0 mW a partition | top and partition sign-off |
 | Static IR drop | 2% per rail at 1.25 x peak | 0.53% (VDD) and 0.46% (VSS) over both levels | `make g160-physical` (IR sum) |
-| Supply EM | under 60% at 1.25 x peak on every strap, via and rail | **top VSS Metal1 75% (missed)**; VDD Metal1 39%, TopVia2 28%, partition 20% at most; 54% on the same top with the third bus pair (re-solved grid) | EM check; run record 160 MHz grade: build and sign-off from a fresh clone |
+| Supply EM | under 60% at 1.25 x peak on every strap, via and rail | top VSS Metal1 54%, VDD Metal1 35%, TopVia2 28%; partition 20% at most (the first top, bb241a9, read 75%) | EM check (`make g160-physical`) |
 | Trunks, scan, BIST | twice default width and spacing; 8 chains a level within 10%; BIST on every macro | pass | `make g160-checks`, `make g160-physical` |
 | Spares and decap | a cluster by the column interface; spare clock and reset near their cluster | 22 clusters in the partition (one at the column interface's 47 registers, one spare clock moved to a leaf 96 um away), 25 at the top; decap 89.0% and 98.2% of the free rows | build logs |
 
