@@ -108,11 +108,10 @@ Clock         Edges in reset  Reason
 Two ``clk`` edges come within 14.3 ns of the assertion and one ``ring_clk`` edge within 50 ns, so the 200 ns
 leave a wide margin. A shorter reset has not been tested.
 
-After ``rst_n`` rises, core registers and coefficients can be reached from the ring once the third
-``ring_clk`` edge has passed, and accesses before that are answered refused. After ``ring_rst_n`` rises, the
-first frame should begin at the fourth ``ring_clk`` edge or later, because earlier ones are ignored. What each
-reset does alone is given in the interface specification, section Resets. After power-up both must be
-applied.
+Which ring accesses to core registers and coefficients are served just after ``rst_n`` rises is given in the
+interface specification, section Ring. After ``ring_rst_n`` rises, the first frame should begin at the fourth
+``ring_clk`` edge or later, because earlier ones are ignored. What each reset does alone is given in the
+interface specification, section Resets. After power-up both must be applied.
 
 Port budgets
 ------------
@@ -352,8 +351,8 @@ A run goes as follows.
 2. Raise ``mbist_en`` and hold it. No new row starts. A row before its last sweep is ended with its current
    period and dropped, and a row in its last sweep finishes and sends its packet.
 3. Once the sequencer is stopped and the sink has taken the last beat, the collars take the macros and the
-   march runs. ``mbist_done`` rises about 2,590 ``clk`` cycles (18.5 us) after that, 2,592 in the
-   project's BIST check on release 1.2's netlists of both levels.
+   march runs. The interface specification, section Memory BIST, gives the cycle in which ``mbist_done``
+   rises.
 4. Read ``mbist_fail``, and over the ring ``MBIST_FAIL0`` and ``MBIST_FAIL1`` for the failing macros.
 5. Lower ``mbist_en``. The outputs return to 0 within five cycles, and BIST is no longer active after about
    14 cycles.

@@ -404,9 +404,9 @@ of a two-lane last sweep, where it is ignored.
 - ``col_start`` is 1 in cycle P of every period of a row, except period 2N+2 with two gain lanes.
 - ``col_reset`` and ``col_phase`` take the values of the table above from cycle P to the last cycle of the
   period. While the sequencer is stopped both are 0.
-- In an accumulating period, ``col_req`` is 1 in cycles P+4j for j = 0 to 63 (P+8j in the last sweep with two
-  gain lanes, which then lasts 512 cycles). Word j must arrive on ``col_bits`` with ``col_valid`` = 1 in cycle
-  P+4j+2 (P+8j+2). Bit b of word j belongs to column 16j+b of the partition.
+- ``col_req`` is 1 in cycles P+4j for j = 0 to 63 of an accumulating period (P+8j in the last sweep with two
+  gain lanes, which then lasts 512 cycles), and 0 in every other cycle. Word j must arrive on ``col_bits``
+  with ``col_valid`` = 1 in cycle P+4j+2 (P+8j+2). Bit b of word j belongs to column 16j+b of the partition.
 - The column array takes a new sample of every modulator at each ``col_start``, and the words of a sweep are
   the sample taken at that sweep's ``col_start``.
 
@@ -524,12 +524,13 @@ next row that is kept.
 Sequencer control
 -----------------
 
-The sequencer starts a row when ``CTRL.run`` is 1, BIST is not active and no row is in progress. It takes N
-at the start of each row. A write of ``CTRL.run = 0`` during a row lets the row finish. ``STATUS.stopped``
-becomes 1 six cycles before period 2N+3 ends at the south pins, which is after the row's last result has been
-written to the line buffers, and the row's packet may still be leaving then (``STATUS`` bit 4). A row that is
-dropped still counts as a row in progress. ``seq_busy`` is 1 at the partitions from the start of a row to the
-end of its last period, and throughout BIST.
+The sequencer starts a row when ``CTRL.run`` is 1, BIST is not active and no row is in progress. It takes N at
+the start of each row. With the sequencer stopped and BIST inactive, period 0 reaches the south pins eight
+cycles after the write of ``CTRL.run = 1`` reaches the core. A write of ``CTRL.run = 0`` during a row lets the
+row finish. ``STATUS.stopped`` becomes 1 six cycles before period 2N+3 ends at the south pins, which is after
+the row's last result has been written to the line buffers, and the row's packet may still be leaving then
+(``STATUS`` bit 4). A row that is dropped still counts as a row in progress. ``seq_busy`` is 1 at the
+partitions from the start of a row to the end of its last period, and throughout BIST.
 
 Ring
 ----
@@ -556,13 +557,14 @@ Opcode   Name                Bytes after the header
 4        coefficient read    C0, C1, six pad bytes, G0, G1, O0, O1, S (14 bytes in all)
 =======  ==================  ============================================================================
 
-A is the register address. W and R are 16-bit values, low byte first. R returns the register's value after
-the access (0 when refused or in error), and keeps it for an access answered done even if a core reset follows
-before R passes. A read returns the register's value within a cycle of the request reaching the core. C is
-the column within the partition (bits 9:0, low byte first, the upper bits of C1 are ignored). A coefficient
-write carries any number of columns from C upwards, wrapping from 1023 to 0, each as gain G and offset O, low
-byte first. The pad bytes and the response fields may hold any value on the way in. S is the last byte of the
-frame. The serving node writes it over whatever was sent, so it should be sent as 0.
+A is the register address. W and R are 16-bit values, low byte first. R returns the register's value after the
+access (0 when refused or in error, and a refused coefficient read returns G and O as 0), and keeps it for an
+access answered done even if a core reset follows before R passes. A read returns the register's value within
+a cycle of the request reaching the core. C is the column within the partition (bits 9:0, low byte first, the
+upper bits of C1 are ignored). A coefficient write carries any number of columns from C upwards, wrapping from
+1023 to 0, each as gain G and offset O, low byte first. The pad bytes and the response fields may hold any
+value on the way in. S is the last byte of the frame. The serving node writes it over whatever was sent, so it
+should be sent as 0.
 
 ======  ================================================================================================
 S bit   Meaning
@@ -571,19 +573,23 @@ S bit   Meaning
 1       refused, at least one access was refused (and counted in the node's ``REFUSED``)
 2       error, unknown opcode or address, write to a read-only register, a frame of the wrong length for
         its opcode, or a coefficient opcode at the top's node
-3       timeout, the core had not answered when the response field or the last byte passed
+3       timeout, the core had not answered when the response field or the last byte passed (free in
+        a frame with the error bit)
 7:4     0
 ======  ================================================================================================
 
 Accesses and their outcome:
 
 - A register in the ring domain (``ID``, ``REFUSED``) is served at any time while the ring is out of reset.
-- An access to a register in the core domain is refused while the core is in reset, and until both ends of its
-  handshake are out of reset again (at most three ``ring_clk`` edges after ``rst_n`` rises).
+- An access to a register in the core domain or a coefficient is refused while the core is in reset. After
+  ``rst_n`` rises, a request that reaches its node before the second ``ring_clk`` edge is refused, one at the
+  second edge may be, and one from the third edge on is served, so a frame that begins after ``rst_n`` rises is
+  served. The request is the node's sampling of W1 (C1 of a coefficient read, the third byte after a column's
+  O1).
 - A coefficient access is carried out only while ``seq_busy`` is 0, BIST is not active and the core is out of
   reset. Otherwise each column is refused and counted, and its coefficients are unchanged.
-- A coefficient write burst keeps up with one column every four ring cycles. A column is written only when
-  the frame runs on for at least four bytes after its O1.
+- A coefficient write burst keeps up with one column every four ring cycles. A column is written when, and
+  only when, the frame runs on for at least four bytes after its O1.
 - Every address other than 0x00 and 0x0F goes to the core, so an unknown address answers refused rather than
   error while the core is in reset.
 - A register access shorter than 13 bytes, a coefficient read shorter than 14 and a coefficient write whose
@@ -597,7 +603,9 @@ Accesses and their outcome:
   among them) and each access lost to a core reset.
 - After ``ring_rst_n`` rises, a frame whose first byte is on ``ring_in_*`` before the third ``ring_clk``
   edge is ignored as a whole and gives no response. A frame that begins at the fourth edge or later is served.
-  One that begins at the third edge may go either way, depending on the reset synchronizer.
+  One that begins at the third edge may go either way, depending on the reset synchronizer. With ``test_mode``
+  at 1, a frame whose first byte is on ``ring_in_*`` before the first edge is ignored and one that begins at
+  the first edge or later is served.
 
 Registers
 ---------
@@ -637,22 +645,24 @@ Addr    Name              Domain   Access  Reset   Content
 
 Macro indices for BIST are 0 to 3 for the line buffers of partitions 0 to 3, and 4+4p+k for macro k of
 partition p. ``STATUS`` bits 1 to 3 are the BIST controller's active state, ``mbist_done`` and ``mbist_fail``.
-Bit 4 is 1 from the moment a kept row is ready for the readout until its last beat has been accepted.
+Bit 4 is 1 from seven cycles after the last line-buffer write of a kept row (cycle S+270, S+526 with two gain
+lanes) until its last beat has been accepted.
 
 Memory BIST
 -----------
 
-``mbist_en`` is synchronized into the core domain, which takes three ``clk`` cycles. When it is seen, no new
-row starts, and the sequencer stops at the end of the period in progress. A row whose last sweep has not begun
-is then dropped (the next header counts it), and a row whose last sweep has begun finishes with its spare
-periods and its packet. Once the sequencer is stopped and the sink has accepted the last beat, every collar
-takes its macros, holding each idle for a cycle before and after ``BIST_EN`` changes, and a March C- (10
-operations per word: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up) runs on all 20 macros in
-parallel with solid backgrounds. With the sequencer already stopped, ``mbist_done`` rises about 2,590 cycles
-after ``mbist_en``. It stays 1 while ``mbist_en`` is 1, with ``mbist_fail`` valid beside it, and
-``MBIST_FAIL0`` and ``MBIST_FAIL1`` hold the fail bits of the run. When ``mbist_en`` falls, the collars
-release their macros, both outputs return to 0 within five cycles, and rows may start again 14 cycles after
-``mbist_en`` fell (period 0 reaches the south pins six cycles later).
+``mbist_en`` is synchronized into the core domain, which takes three ``clk`` cycles. A level of ``mbist_en``
+held for fewer than two ``clk`` cycles may go unseen. When it is seen, no new row starts, and the sequencer
+stops at the end of the period in progress. A row whose last sweep has not begun is then dropped (the next
+header counts it), and a row whose last sweep has begun finishes with its spare periods and its packet. Once
+the sequencer is stopped and the sink has accepted the last beat, every collar takes its macros, holding each
+idle for a cycle before and after ``BIST_EN`` changes, and a March C- (10 operations per word: w0 up, r0 w1
+up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up) runs on all 20 macros in parallel with solid backgrounds. With
+the sequencer stopped and the stream idle, ``mbist_en`` rising in cycle c raises ``mbist_done`` in cycle
+c+2,591 (c+2,592 when the synchronizer takes a third edge). It stays 1 while ``mbist_en`` is 1, with
+``mbist_fail`` valid beside it, and ``MBIST_FAIL0`` and ``MBIST_FAIL1`` hold the fail bits of the run. When
+``mbist_en`` falls, the collars release their macros, both outputs return to 0 within five cycles, and rows
+may start again 14 cycles after ``mbist_en`` fell (period 0 reaches the south pins six cycles later).
 
 BIST is active (``STATUS`` bit 1) from the synchronized ``mbist_en`` until the collars have released the
 macros, and coefficient accesses are refused throughout. ``MBIST_FAIL0`` and ``MBIST_FAIL1`` are cleared when
@@ -762,7 +772,8 @@ Tests are runs of the top-level testbench, named as in the verification plan, se
      - the run ends without ``mbist_done``, the collars release the macros, the macros' contents are undefined
      - bist
    * - ``mbist_en`` falling while BIST still waits for the sequencer or the sink
-     - no run, a row already dropped stays dropped, ``MBIST_FAIL0`` and ``MBIST_FAIL1`` keep their values
+     - no run, a row already dropped stays dropped, ``MBIST_FAIL0`` and ``MBIST_FAIL1`` keep their values.
+       A row whose period had not ended when the fall was seen runs on
      - none
    * - ``mbist_en`` rising again while the collars release the macros
      - a new run starts once they are released
