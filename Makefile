@@ -6,9 +6,14 @@ BUILD := $(ROOT)/build/flow
 export TMPDIR := /tmp
 export PROJECT_ROOT := $(ROOT)
 
-RTL_FILES := $(ROOT)/rtl/cdec_pkg.sv $(filter-out $(ROOT)/rtl/cdec_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
-RTL_DEPS = $(RTL_FILES)
-PART_RTL_DEPS = $(RTL_FILES)
+# Both levels are built from build/eco/rtl, which make eco-rtl writes: rtl/ as released in 1.0 with
+# the patches in eco/ (mk/eco.mk). The list is read when used.
+TOP_ONLY_RTL := cdec_pipe cdec_sequencer cdec_linebuf_ctrl cdec_linebuf_collar cdec_readout cdec_out_fifo \
+	cdec_mbist_ctrl cdec_ring_master cdec_top_regs cdec_top
+RTL_FILES = $(ROOT)/build/eco/rtl/cdec_pkg.sv $(filter-out %/cdec_pkg.sv,$(wildcard $(ROOT)/build/eco/rtl/*.sv))
+RTL_DEPS = $(wildcard $(ROOT)/build/eco/rtl/*.sv) | $(ROOT)/build/eco/rtl/.patched
+PART_RTL_DEPS = $(filter-out $(foreach m,$(TOP_ONLY_RTL),%/$(m).sv),$(wildcard $(ROOT)/build/eco/rtl/*.sv)) \
+	| $(ROOT)/build/eco/rtl/.patched
 SYNTH_PERIOD_PS := 7143
 PART_HOLD_MARGIN := 0.05
 
@@ -18,8 +23,6 @@ GRADE ?=
 ifeq ($(GRADE),g160)
 BUILD := $(ROOT)/build/g160/flow
 RTL_FILES = $(ROOT)/build/g160/rtl/cdec_pkg.sv $(filter-out %/cdec_pkg.sv,$(wildcard $(ROOT)/build/g160/rtl/*.sv))
-TOP_ONLY_RTL := cdec_pipe cdec_sequencer cdec_linebuf_ctrl cdec_linebuf_collar cdec_readout cdec_out_fifo \
-	cdec_mbist_ctrl cdec_ring_master cdec_top_regs cdec_top
 RTL_DEPS = $(wildcard $(ROOT)/build/g160/rtl/*.sv) | $(ROOT)/build/g160/rtl/.patched
 PART_RTL_DEPS = $(filter-out $(foreach m,$(TOP_ONLY_RTL),%/$(m).sv),$(wildcard $(ROOT)/build/g160/rtl/*.sv)) \
 	| $(ROOT)/build/g160/rtl/.patched
@@ -149,8 +152,11 @@ ODB=$(2) $(if $(3),SPEF=$(3)) SDC=$(BUILD)/cdec_part/views.sdc LIBS="$(call corn
 
 endef
 
+# The views are written in mbist mode, which is func with mbist_en free, so that they carry its arcs
+part_views_sdc = { echo 'set ::SIGNOFF_MODE mbist'; sed '/^ *set_driving_cell/d' $(PART_SDC); } > $(BUILD)/cdec_part/views.sdc
+
 part-abstract: $(PART_PLACED)
-	sed '/^ *set_driving_cell/d' $(PART_SDC) > $(BUILD)/cdec_part/views.sdc
+	$(part_views_sdc)
 	$(foreach corner,slow fast typ,$(call part_view,$(corner),$(PART_PLACED)))
 	ls -l $(call results,cdec_part)/cdec_part.lef $(call results,cdec_part)/cdec_part_*.lib
 
@@ -159,7 +165,7 @@ PART_FINAL_ODB := $(call results,cdec_part)/6_final.odb
 
 part-final-views:
 	@test -f $(PART_FINAL_ODB) || { echo "part-final-views: no $(PART_FINAL_ODB)"; exit 1; }
-	sed '/^ *set_driving_cell/d' $(PART_SDC) > $(BUILD)/cdec_part/views.sdc
+	$(part_views_sdc)
 	$(foreach corner,slow fast typ,$(call part_view,$(corner),$(PART_FINAL_ODB),$(call results,cdec_part)/6_final.spef))
 	ls -l $(call results,cdec_part)/cdec_part.lef $(call results,cdec_part)/cdec_part_*.lib
 

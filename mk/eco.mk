@@ -2,7 +2,7 @@
 
 ECO := $(ROOT)/build/eco
 ECO_RTL := $(ECO)/rtl
-ECO_PATCHES := $(ROOT)/eco/late_error.patch
+ECO_PATCHES := $(ROOT)/eco/late_error.patch $(ROOT)/eco/reset_mend.patch
 ECO_RTL_FILES = $(ECO_RTL)/cdec_pkg.sv $(filter-out $(ECO_RTL)/cdec_pkg.sv,$(wildcard $(ECO_RTL)/*.sv))
 
 .PHONY: eco-rtl
@@ -10,7 +10,7 @@ ECO_RTL_FILES = $(ECO_RTL)/cdec_pkg.sv $(filter-out $(ECO_RTL)/cdec_pkg.sv,$(wil
 # The released RTL, patched in a copy
 eco-rtl: $(ECO_RTL)/.patched
 
-$(ECO_RTL)/.patched: $(RTL_FILES) $(ECO_PATCHES)
+$(ECO_RTL)/.patched: $(wildcard $(ROOT)/rtl/*.sv) $(ECO_PATCHES)
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO)
 	cp -r $(ROOT)/rtl $(ECO_RTL)
@@ -95,7 +95,7 @@ part-eco-final:
 	$(call orfs_eco,cdec_part) do-6_final.sdc do-6_report do-gds
 
 part-eco-views:
-	sed '/^ *set_driving_cell/d' $(PART_SDC) > $(BUILD)/cdec_part/views.sdc
+	$(part_views_sdc)
 	$(foreach corner,slow fast typ,$(call eco_part_view,$(corner)))
 	ls -l $(ECO_PART_RESULTS)/cdec_part.lef $(ECO_PART_RESULTS)/cdec_part_*.lib
 

@@ -29,20 +29,19 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
 	echo "PASS signoff"
 
-# Partition: release 1.0 to GDS and its timing views, which the release 1.0 top is built on, then
-# release 1.1's ECO on that database and release 1.2's spares and decap on the ECO's
+# Partition: RTL to GDS with its ECOs and timing views, which the top is built on, then the spare
+# cells and decap on the final database
 signoff-part-build: clean-part
+	$(MAKE) --no-print-directory eco-rtl
 	$(MAKE) --no-print-directory part-place
 	$(MAKE) --no-print-directory part-cts
 	$(MAKE) --no-print-directory part-grt
 	$(MAKE) --no-print-directory part-route
 	$(MAKE) --no-print-directory part-eco
+	$(MAKE) --no-print-directory part-hold-eco
 	$(MAKE) --no-print-directory part-final
 	$(MAKE) --no-print-directory part-final-views
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory part-eco-functional
-	$(MAKE) --no-print-directory part-eco-final
-	$(MAKE) --no-print-directory part-eco-views
 	$(MAKE) --no-print-directory part-spares
 	$(MAKE) --no-print-directory part-spares-final
 	$(MAKE) --no-print-directory part-spares-views
@@ -52,8 +51,8 @@ signoff-part:
 	python3 $(ROOT)/model/gen_cases.py --root $(ROOT)/build/rebuilt
 	signoff run signoff/cdec_part.toml --out $(PART_SIGNED) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Top: release 1.0 to GDS on release 1.0's partition views, then release 1.1's ECO on that database
-# and release 1.2's spares and decap on the ECO's
+# Top: to GDS on the partition's views with its ECOs, then the spare cells and decap on the final
+# database, timed against the partition's final views
 signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts
@@ -61,9 +60,8 @@ signoff-top-build: clean-top
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-route-timing
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-hold-eco
 	$(MAKE) --no-print-directory top-final TOP_FILL=
-	$(MAKE) --no-print-directory top-eco-functional
-	$(MAKE) --no-print-directory top-eco-final
 	$(MAKE) --no-print-directory top-spares
 	$(MAKE) --no-print-directory top-spares-final
 	$(MAKE) --no-print-directory top-spares-views

@@ -1,4 +1,4 @@
-# Release 1.2, spare cell clusters and decap on the release 1.1 layouts of both levels
+# Spare cell clusters and decap on the final layouts of both levels
 
 variant_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
 variant_reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/$(2)
@@ -31,7 +31,7 @@ SPARES_TOP_RESULTS := $(call variant_results,cdec_top,spares)
 .PHONY: part-spares part-spares-final part-spares-views top-spares top-spares-final top-spares-views
 
 part-spares:
-	$(call spares_run,cdec_part,$(ECO_PART_RESULTS)/6_final.odb,$(SPARES_PART_RESULTS),$(call variant_reports,cdec_part,spares),$(PART_SPARES),$(ECO)/cdec_part/spares.log)
+	$(call spares_run,cdec_part,$(call results,cdec_part)/6_final.odb,$(SPARES_PART_RESULTS),$(call variant_reports,cdec_part,spares),$(PART_SPARES),$(ECO)/cdec_part/spares.log)
 
 part-spares-final:
 	$(call orfs_variant,cdec_part,spares) do-6_final.sdc do-6_report do-gds
@@ -46,13 +46,13 @@ ODB=$(SPARES_PART_RESULTS)/6_final.odb SPEF=$(SPARES_PART_RESULTS)/6_final.spef 
 endef
 
 part-spares-views:
-	sed '/^ *set_driving_cell/d' $(PART_SDC) > $(BUILD)/cdec_part/views.sdc
+	$(part_views_sdc)
 	$(foreach corner,slow fast typ,$(call spares_part_view,$(corner)))
 	ls -l $(SPARES_PART_RESULTS)/cdec_part.lef $(SPARES_PART_RESULTS)/cdec_part_*.lib
 
 top-spares:
 	@test -f $(SPARES_PART_RESULTS)/cdec_part_slow.lib || { echo "top-spares: run part-spares-views first"; exit 1; }
-	$(call spares_run,cdec_top,$(ECO_TOP_RESULTS)/6_final.odb,$(SPARES_TOP_RESULTS),$(call variant_reports,cdec_top,spares),$(TOP_SPARES),$(ECO)/cdec_top/spares.log)
+	$(call spares_run,cdec_top,$(call results,cdec_top)/6_final.odb,$(SPARES_TOP_RESULTS),$(call variant_reports,cdec_top,spares),$(TOP_SPARES),$(ECO)/cdec_top/spares.log)
 
 top-spares-final:
 	$(call orfs_variant,cdec_top,spares) PART_VIEWS=$(SPARES_PART_RESULTS) do-6_final.sdc do-6_report do-gds

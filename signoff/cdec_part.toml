@@ -7,10 +7,9 @@ synth = "build/eco/cdec_part/synth/cdec_part.v"
 odb = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.odb"
 gds = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares/6_final.gds"
 
-# Release 1.2 adds spare cell clusters and decap to release 1.1's final database, which make builds
-# from release 1.0's by the functional ECO
+# The spare cell clusters and decap go into the flow's final database as an ECO
 [frozen]
-start = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/eco/6_final.odb"
+start = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
 reason = "the spare clusters take free sites only; their flip-flops join clock leaves with room or a clone of a leaf buffer of their own, so the clock tree gains them as sinks"

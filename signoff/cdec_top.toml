@@ -2,7 +2,7 @@ include = "signoff/cdec_top.limits.toml"
 design = "designs/cdec_top.json"
 patience = 6
 
-# The partition's release 1.2 results; CI's early run gives the placed partition's views instead
+# The partition's final results with spares; CI's early run gives the placed partition's views instead
 [vars]
 part_views = "build/flow/cdec_part/results/ihp-sg13g2/cdec_part/spares"
 
@@ -11,10 +11,9 @@ synth = "build/eco/cdec_top/synth/cdec_top.v"
 odb = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.odb"
 gds = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/spares/6_final.gds"
 
-# Release 1.2 adds spare cell clusters and decap to release 1.1's final database, which make builds
-# from release 1.0's by the functional ECO
+# The spare cell clusters and decap go into the flow's final database as an ECO
 [frozen]
-start = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/eco/6_final.odb"
+start = "build/flow/cdec_top/results/ihp-sg13g2/cdec_top/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
 reason = "the spare clusters take free sites only; their flip-flops join clock leaves with room or a clone of a leaf buffer of their own, so the clock tree gains them as sinks"

@@ -36,9 +36,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Each mode is held by its control pins. mbist_en only reaches the partition's
-# own input register, which is enough to keep the collars idle in func. In shift
-# mbist_en is left free, because BIST does not run while the chains shift. The
-# tester holds it low in capture.
+# own input register, so holding it low in func keeps the collars idle. In mbist
+# it is left free: the top's BIST controller drives it from a band register at
+# the core clock, and its path to the collar's enable register is timed with the
+# north budget below. In shift mbist_en is free too, because BIST does not run
+# while the chains shift. The tester holds it low in capture.
 switch -- $mode {
     func {
         set_case_analysis 0 [get_ports mbist_en]
@@ -46,7 +48,6 @@ switch -- $mode {
         set_case_analysis 0 [get_ports scan_en]
     }
     mbist {
-        set_case_analysis 1 [get_ports mbist_en]
         set_case_analysis 0 [get_ports test_mode]
         set_case_analysis 0 [get_ports scan_en]
     }
