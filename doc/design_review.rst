@@ -9,7 +9,9 @@ databases. Rows 15 to 18 held for the first floorplan as well. Rows 22 to 27 com
 of both levels and from probes of the RTL against the interface specification. Rows 28 and 29 come from
 working cases through the release 1.1 change and the scan procedure. Rows 30 to 32 come from a review of the
 160 MHz grade's plan by working its cases through at 6.25 ns on release 1.2's layouts and the grade's
-first databases. The specification includes every fix. A row stays
+first databases. Rows 34 to 36 are faults of the released layouts of both grades, found by working resets
+that land between clock edges, and BIST entry, through the netlists and constraints. The specification
+includes every fix. A row stays
 planned until its test or run has passed on the current design. The status is that of the commit
 named in the README.
 
@@ -298,3 +300,34 @@ named in the README.
      - EM check in g160-physical on the rebuilt top
      - failed on bb241a9 (75%); passed on the top rebuilt at 8dedb2a (54%), run record 160 MHz grade: build
        and sign-off from a fresh clone
+   * - 34
+     - A core reset during a coefficient write cleared ``coef_men``, ``coef_wen`` and ``coef_addr``
+       asynchronously. The macro samples the enables from about 0.32 ns before to 0.38 ns after its clock
+       edge but the address only from 0.74 to 0.85 ns after it, so a clear 0.4 to 0.7 ns after the edge
+       wrote the column in flight into word 0 (column 1021 into column 1), about one reset in 170 that
+       lands in a coefficient load.
+     - high
+     - The coefficient port's registers have no asynchronous clear, and a ring access is decided a cycle
+       ahead in one flip-flop of its own, so a reset can cut an access but not move it (specification,
+       section Toggle handshake).
+     - reset check of the coefficient memories' inputs (``check-reset``), bench
+     - planned
+   * - 35
+     - Each reset cleared the far end of every ring handshake through a synchronizer that asserts
+       asynchronously. A ring reset dropped ``core_req`` between ``clk`` edges into registers it does not
+       clear (``N`` could end at 0 or 1, a coefficient write could go out with both mask halves), and a
+       core reset could clear ``waiting`` while ``status_refused`` stayed 0, so a lost access read as done.
+     - high
+     - Each end is cleared asynchronously by its own domain's reset only. The far reset arrives through a
+       two-flop synchronizer of its pin's level as a synchronous clear and as ``core_down``.
+     - reset check of every register's clear and inputs by domain (``check-reset``), bench
+     - planned
+   * - 36
+     - The partition's constraints held ``mbist_en`` by case analysis in mbist mode, and its timing views
+       were written from func, where it is held too. The path from the top's band register to the collar's
+       enable register was timed only in shift, at 50 ns.
+     - medium
+     - ``mbist_en`` is free in the partition's mbist mode with the 1.2 ns north budget, the views are
+       written in mbist mode, and the flat check holds it in func and capture only.
+     - mbist-mode timing at both corners in both levels' sign-off, flat timing
+     - planned

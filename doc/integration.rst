@@ -80,10 +80,12 @@ swaps them. Each clock reaches the four partitions through a balanced H-tree. At
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low. Each level has four
-reset synchronizers of its own, one for each reset in each clock, and releases the resets through them. A
-synchronizer clears both its flip-flops as soon as its reset input falls, so the reset reaches every flip-flop
-with a reset pin at once, with no clock. It releases on its second clock edge after the input rises, or the
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low. Each level has two
+reset synchronizers of its own, ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``, and releases the
+resets through them. A synchronizer clears both its flip-flops as soon as its reset input falls, so the reset
+reaches every flip-flop of its domain with a reset pin at once, with no clock. The other domain sees each
+reset only through a two-flop synchronizer of the pin's level in every ring node, which clears its end of
+the handshake at a clock edge. It releases on its second clock edge after the input rises, or the
 third when the rise is close to an edge. ``test_mode`` bypasses the synchronizers, and the reset pins then
 drive the flip-flops directly.
 
@@ -95,18 +97,21 @@ clocked while it is held.
 ============  ==============  ==================================================================
 Clock         Edges in reset  Reason
 ============  ==============  ==================================================================
-``clk``       2               The synchronized core reset holds every clock gate open. A gate's
+``clk``       3               The synchronized core reset holds every clock gate open. A gate's
                               latch takes the enable while ``clk`` is low, so the flip-flops and
                               macros behind it see their first edge at the second ``clk`` edge
                               at the latest. The macros then see clocked idle cycles after a
-                              ``BIST_EN`` that the reset cleared, as their datasheet asks.
-``ring_clk``  1               The ring domain has no clock gates, and in silicon its flip-flops
-                              clear by level. A netlist simulation that applies a clear only at
-                              an edge needs one ``ring_clk`` edge in reset for every flip-flop.
+                              ``BIST_EN`` that the reset cleared, as their datasheet asks. A
+                              ring reset reaches the core end of each handshake through a
+                              level synchronizer, in up to three edges.
+``ring_clk``  3               A core reset reaches the ring end of each handshake and the
+                              node's refusal through a level synchronizer, in up to three
+                              ``ring_clk`` edges. The ring domain's own flip-flops clear by
+                              level.
 ============  ==============  ==================================================================
 
-Two ``clk`` edges come within 14.3 ns of the assertion and one ``ring_clk`` edge within 50 ns, so the 200 ns
-leave a wide margin. A shorter reset has not been tested.
+Three ``clk`` edges come within 21.5 ns of the assertion and three ``ring_clk`` edges within 150 ns, so the
+200 ns cover both. A shorter reset has not been tested.
 
 Which ring accesses to core registers and coefficients are served just after ``rst_n`` rises is given in the
 interface specification, section Ring. After ``ring_rst_n`` rises, the first frame should begin at the fourth

@@ -359,8 +359,8 @@ Toggle handshake
 
 The ring side of a node loads the held data and flips its request toggle on one ``ring_clk`` edge. The
 core side sees the flip two ``clk`` edges later through its synchronizer, which with the phase unknown is
-at most three edges (21.4 ns). It answers within four cycles and flips its acknowledge toggle on the next
-edge, so the acknowledge has changed at most eight ``clk`` cycles (57 ns) after the request. That is before
+at most three edges (21.4 ns). It answers a write within four cycles and flips its acknowledge toggle on the
+next edge, so the acknowledge has changed at most eight ``clk`` cycles (57 ns) after the request. That is before
 the second ``ring_clk`` edge at 100 ns, which samples it. The second synchronizer flop has it at the third
 edge, and the node can load the next column at the fourth. This is exactly the rate of a burst, with about
 40 ns to spare on the core side. A four-phase handshake needs about six ring cycles a transfer and would
@@ -369,22 +369,35 @@ lose columns.
 The six pad bytes of a register frame cover the same round trip. They give the node six ring cycles
 between the last request byte and the first response byte, against the four it needs.
 
-The held data registers are not reset. Each domain's reset also clears the far end of every handshake
-through a reset synchronizer on the other clock, so both toggles return to 0 together and a reset of one
-domain cannot be taken as a new request by the other.
+The held data registers are not reset. Each end of a handshake is cleared asynchronously by its own
+domain's reset only. The other domain's reset reaches it through a two-flop synchronizer of that reset pin's
+level, and clears it synchronously: the ring end returns its request toggle to 0 while the core is down,
+and the core end returns its acknowledge toggle to 0 and passes no request while the ring is down. Both
+toggles are then 0 together, and a reset of one domain cannot be taken as a new request by the other. The
+ring domain's copy of the core reset is also the node's ``core_down``, which refuses accesses and reports
+an access in flight as refused. Because these copies change only on their own clock's edges, no register
+of the other domain sees a reset between its edges. The level synchronizers sample the reset pins, while
+a toggle is cleared through its own domain's reset synchronizer and tree, so the far end never sees the
+toggle return to 0 before the clear.
+
+A ring access to a coefficient is decided a ``clk`` cycle ahead in one flip-flop, and the memory port's
+registers (enables, address, data and mask) then take it from the held request. None of them has an
+asynchronous clear, so a core reset can cut a coefficient access but never change its address or data
+inside the macro's sampling window. A write that has been decided goes out, and the column takes its new
+value. A coefficient read takes one more cycle for this, and is answered five cycles after the request.
 
 Resets
 ~~~~~~
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low, asserted
 asynchronously and released through reset synchronizers at each level, which ``test_mode`` bypasses. Each
-level has four of them: ``rst_n`` into ``clk`` and into ``ring_clk``, and ``ring_rst_n`` into ``ring_clk``
-and into ``clk``.
+level has two of them, ``rst_n`` into ``clk`` and ``ring_rst_n`` into ``ring_clk``. Each ring node also
+takes the level of the other domain's reset pin through a two-flop synchronizer (Toggle handshake).
 
 Each reset must be held low for at least 200 ns, four ``ring_clk`` cycles. Assertion is asynchronous, so the
 length is not needed to clear a flop. It is needed for the synchronizers. A reset reaches the far end of
-each handshake through a synchronizer on the other clock, and the slowest of these, on ``ring_clk``, takes
-up to three edges (150 ns) to follow its input. Holding the reset for four ``ring_clk`` cycles lets each
+each handshake through a level synchronizer on the other clock, and the slower of these, on ``ring_clk``,
+takes up to three edges (150 ns) to follow its input. Holding the reset for four ``ring_clk`` cycles lets each
 synchronizer that it drives, on either clock, see it at its own edges and settle before the release. Both
 ends of each handshake are then released from the same state, whichever cycle of a transfer the reset hit.
 The fourth cycle is margin for the phase between the reset and ``ring_clk``. In the same time the core
@@ -399,7 +412,8 @@ Mode       Held by case analysis                           Clocks
 =========  ==============================================  ====================================
 func       ``mbist_en = 0``, ``test_mode = 0``,            ``clk`` 140 MHz, ``ring_clk`` 20 MHz
            ``scan_en = 0``
-mbist      ``mbist_en = 1``, ``test_mode = 0``,            ``clk`` 140 MHz, ``ring_clk`` 20 MHz
+mbist      ``mbist_en = 1`` at the top (free at the          ``clk`` 140 MHz, ``ring_clk`` 20 MHz
+           partitions' pins), ``test_mode = 0``,
            ``scan_en = 0``
 shift      ``test_mode = 1``, ``scan_en = 1``              both 20 MHz, in phase
 capture    ``mbist_en = 0``, ``test_mode = 1``,            20 MHz, one of the two pulsed in each
@@ -1106,14 +1120,14 @@ session of its own. An endpoint under 0.015 ns gets the smallest cell at its loa
 the gap to 0.035 ns within its setup slack less 0.15 ns. The gains (fast corner) and setup costs (slow
 corner) are those measured on the partition's coefficient-memory inputs:
 
-=======================  =========  ==========
-Cell                     Hold gain  Setup cost
-=======================  =========  ==========
-``sg13g2_buf_1``         0.02 ns    0.08 ns
-``sg13g2_dlygate4sd1_1`` 0.04 ns    0.22 ns
-``sg13g2_dlygate4sd2_1`` 0.08 ns    0.32 ns
-``sg13g2_dlygate4sd3_1`` 0.20 ns    0.63 ns
-=======================  =========  ==========
+========================  =========  ==========
+Cell                      Hold gain  Setup cost
+========================  =========  ==========
+``sg13g2_buf_1``          0.02 ns    0.08 ns
+``sg13g2_dlygate4sd1_1``  0.04 ns    0.22 ns
+``sg13g2_dlygate4sd2_1``  0.08 ns    0.32 ns
+``sg13g2_dlygate4sd3_1``  0.20 ns    0.63 ns
+========================  =========  ==========
 
 The new cells are legalized with every routed cell locked and their nets routed again, and the stage
 times the result once more, up to three rounds; an endpoint whose cell did not suffice gets the next cell

@@ -234,7 +234,8 @@ ports can show under the specification, and are listed here with the reason. Thr
 a macro with a real defect, which the testbench cannot create from the ports (``MBIST_INJECT`` inverts the
 expected value at the compare, so an injected run fails with or without the mutant).
 
-The mutant runs of 2026-12-26 on the working tree gave these figures. Every survivor is a row of the table.
+The mutant runs on release 1.3's RTL (``build/eco/rtl``) gave these figures. Every survivor is a row of the
+table.
 
 =========  ===============  ================  ============================================================
 Level      All modules      Control logic     Survivors
@@ -268,11 +269,12 @@ stuck at 0 in the FIFO's ``empty`` (caught by bist_busy) and ``skid_full || fill
      - Caught by reset_handshake, which now requires that an ``N`` write answered done returns the written
        value in R. It fails with the reset in ring cycles 9 to 12 of the frame.
    * - part
-     - ``read_step`` never reset (``cdec_part_regs.sv:130``)
+     - ``read_step`` never reset (``cdec_part_regs.sv:142``)
      - ``read_step`` keeps shifting through a core reset instead of clearing.
-     - Not visible. ``read_step`` only shifts ``coef_read_go``, which is 0 throughout a core reset because the
-       handshake's ``core_req`` is held by the same reset. After two ``clk`` edges of any reset it is 0 as in
-       the design, and ``core_done``, its only reader, is held at 0 during those edges. Only a reset shorter
+     - Not visible. ``read_step`` only shifts ``access_read``, which follows the handshake's ``core_req`` by a
+       cycle and is 0 from the first ``clk`` edge of a core reset, because the same reset holds ``core_req``.
+       After three ``clk`` edges of any reset it is 0 as in the design, and ``core_done``, its only reader, is
+       held at 0 during those edges. Only a reset shorter
        than two ``clk`` cycles with ``test_mode`` at 1 would show it, and every reset must last 200 ns.
        reset_handshake now steps a core reset through a coefficient read in 3 ns steps over the cycles where
        the read waits for its capture. A ``read_step`` that held its value through the reset fails there.
@@ -305,7 +307,7 @@ stuck at 0 in the FIFO's ``empty`` (caught by bist_busy) and ``skid_full || fill
        the accesses, so it does nothing with them, and the registers behind the gate clear asynchronously in
        reset.
    * - top
-     - ``!cmd_write`` inverted in ``bist_ren`` of line buffer 0 (``cdec_linebuf_collar.sv:71``)
+     - ``!cmd_write`` inverted in ``bist_ren`` of line buffer 0 (``cdec_linebuf_collar.sv:75``)
      - The collar asserts ``BIST_REN`` on the march's writes instead of its reads, so it compares the
        write-through word of every write and never reads.
      - Needs a macro defect. The kit's model returns the written word on a write with ``REN``, which is the

@@ -107,7 +107,7 @@ driver = "sg13g2_buf_4"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous resets, each released through its own synchronizer in each clock"
+reason = "asynchronous resets, each released through its own synchronizer in its clock and taken by the other clock as a level through a two-flop synchronizer in each ring node"
 
 # Ring node handshake, ring_clk to clk and back
 [[crossing]]

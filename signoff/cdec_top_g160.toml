@@ -122,7 +122,7 @@ reason = "raw resets into the partitions, each released there through its own sy
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous resets, each released through its own synchronizer in each clock"
+reason = "asynchronous resets, each released through its own synchronizer in its clock and taken by the other clock as a level through a two-flop synchronizer in each ring node"
 
 # Ring node handshake, ring_clk to clk and back
 [[crossing]]
