@@ -1,4 +1,5 @@
-# The project's own simulation checks: scan shift, X after reset, partition latency, BIST on netlists, random start states
+# The project's own checks: scan shift, X after reset, partition latency, BIST on netlists, random start states,
+# and the asynchronous clears of the synthesized netlists
 
 FLOW_RESULTS = $(ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 CHECKS_OUT := $(ROOT)/build/checks
@@ -21,13 +22,23 @@ RANDOM_START_TOP_NETLIST ?= $(ROOT)/build/eco/cdec_top/synth/cdec_top.v
 RANDOM_START_PART_NETLIST ?= $(ROOT)/build/eco/cdec_part/synth/cdec_part.v
 RANDOM_START_JOBS ?= 8
 
+# The reset check reads the netlists that make eco-synth writes, or with GRADE=g160 the grade's own
+ifeq ($(GRADE),g160)
+RESET_PART_NETLIST ?= $(PART_NETLIST)
+RESET_TOP_NETLIST ?= $(TOP_NETLIST)
+else
+RESET_PART_NETLIST ?= $(ROOT)/build/eco/cdec_part/synth/cdec_part.v
+RESET_TOP_NETLIST ?= $(ROOT)/build/eco/cdec_top/synth/cdec_top.v
+endif
+
 .PHONY: check-all check-faults check-scan check-scan-fault check-xprop check-xprop-fault \
 	check-latency check-latency-fault check-bist-netlist check-bist-netlist-fault check-random-start \
-	check-random-start-fault check-clock-gates
+	check-random-start-fault check-clock-gates check-reset check-reset-fault
 
-check-all: check-scan check-xprop check-latency check-bist-netlist check-random-start check-clock-gates
+check-all: check-scan check-xprop check-latency check-bist-netlist check-random-start check-clock-gates check-reset
 
-check-faults: check-scan-fault check-xprop-fault check-latency-fault check-bist-netlist-fault check-random-start-fault
+check-faults: check-scan-fault check-xprop-fault check-latency-fault check-bist-netlist-fault check-random-start-fault \
+	check-reset-fault
 
 check-scan:
 	$(ROOT)/checks/scan/run.sh $(SCAN_PART_ODB) $(SCAN_TOP_ODB) $(CHECKS_OUT)/scan
@@ -71,3 +82,12 @@ check-random-start-fault:
 # enable and reset, which sign-off's bench may not look at
 check-clock-gates: $(CHECK_RTL_TARGET)
 	BUILD_DIR=$(CHECKS_OUT)/clock_gates RTL_DIR=$(CHECK_RTL) $(ROOT)/tests/bench/run.sh
+
+# The coefficient memories' functional inputs must not come from a register with an asynchronous clear, and
+# no register may be cleared from the other clock's domain or take data from one that is
+check-reset: $(RESET_PART_NETLIST) $(RESET_TOP_NETLIST)
+	$(ROOT)/checks/reset/run.sh $(RESET_PART_NETLIST) $(RESET_TOP_NETLIST) $(CHECKS_OUT)/reset
+
+# Release 1.2's RTL, synthesized in a copy, must fail both
+check-reset-fault:
+	$(ROOT)/checks/reset/fault.sh $(CHECKS_OUT)/reset_fault
