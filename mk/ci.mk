@@ -5,7 +5,7 @@ CI_OUT := $(ROOT)/build/ci
 
 .PHONY: ci ci-model ci-bench ci-part-flow ci-floorplan ci-early ci-two-lane ci-bench-g160 ci-two-lane-g160 ci-clock-gates-g160
 
-ci: ci-model ci-two-lane ci-bench check-clock-gates ci-two-lane-g160 ci-bench-g160 ci-clock-gates-g160 ci-part-flow ci-floorplan ci-early
+ci: ci-model ci-two-lane ci-bench check-clock-gates check-reset check-reset-fault ci-two-lane-g160 ci-bench-g160 ci-clock-gates-g160 ci-part-flow ci-floorplan ci-early
 	@echo "ci: all checks passed"
 
 ci-model:

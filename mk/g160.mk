@@ -116,7 +116,7 @@ G160_CHECK_INPUTS = GRADE=g160 CHECKS_OUT=$(G160)/checks CHECK_RTL=$(G160_RTL) C
 	RANDOM_START_PART_NETLIST=$(G160)/flow/cdec_part/synth/cdec_part.v
 
 g160-checks:
-	@failed=""; for check in check-all check-bist-netlist-fault; do \
+	@failed=""; for check in check-all check-bist-netlist-fault check-reset-fault; do \
 	  $(MAKE) --no-print-directory $$check $(G160_CHECK_INPUTS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL g160-checks:$$failed"; exit 1; fi

@@ -76,7 +76,7 @@ FINAL_CHECK_INPUTS = SCAN_PART_ODB=$(SPARES_PART_RESULTS)/6_final.odb SCAN_TOP_O
 	BIST_TOP_NETLIST=$(TOP_SIGNED)/layout/final.v BIST_PART_NETLIST=$(PART_SIGNED)/layout/final.v
 
 signoff-checks:
-	@failed=""; for check in check-all check-bist-netlist-fault; do \
+	@failed=""; for check in check-all check-bist-netlist-fault check-reset-fault; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_INPUTS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff-checks:$$failed"; exit 1; fi
