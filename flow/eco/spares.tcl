@@ -179,6 +179,28 @@ puts "spares: core reset from $core_reset, $reset_flops flops"
 set resets [lmap name $reset_nets {$block findNet $name}]
 set resets [branches $resets]
 
+# The buffer at or up to $levels buffers above $buffer whose input net has room for one more load
+proc room_above {buffer levels} {
+  for {set level 0} {$level <= $levels} {incr level} {
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      return ""
+    }
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    if {[eco::fanout $input] < $::eco::max_fanout} {
+      return $buffer
+    }
+    set driver [eco::driver $input]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set buffer [$driver getInst]
+  }
+  return ""
+}
+
 proc branch {branches x y count name} {
   set ranked {}
   foreach entry $branches {
@@ -196,16 +218,22 @@ proc branch {branches x y count name} {
       return $net
     }
   }
-  foreach entry $ranked {
-    lassign $entry distance net driver
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      continue
+  # Where every parent net is full too, the clone is taken from a buffer further up the same tree
+  set buffer ""
+  foreach levels {0 3} {
+    foreach entry $ranked {
+      lassign $entry distance net driver
+      set buffer [room_above [$driver getInst] $levels]
+      if {$buffer ne ""} {
+        break
+      }
     }
+    if {$buffer ne ""} {
+      break
+    }
+  }
+  if {$buffer ne ""} {
     set input [[$buffer findITerm A] getNet]
-    if {$input eq "NULL" || [eco::fanout $input] >= $::eco::max_fanout} {
-      continue
-    }
     set clone [eco::new_inst [[$buffer getMaster] getName] $name]
     set out [eco::new_net ${name}_net]
     $out setSigType [$net getSigType]

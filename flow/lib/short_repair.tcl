@@ -45,7 +45,8 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts "short repair: [llength $shorted] nets shorted to a supply: $shorted"
 if {![llength $shorted]} {
-  return
+  write_db $::env(OUT_ODB)
+  exit
 }
 
 remove_fillers
