@@ -1,5 +1,5 @@
 # The project's own checks: scan shift, X after reset, partition latency, BIST on netlists, random start states,
-# and the asynchronous clears of the synthesized netlists
+# the asynchronous clears of the synthesized netlists and the reset order of the final layouts
 
 FLOW_RESULTS = $(ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 CHECKS_OUT := $(ROOT)/build/checks
@@ -33,7 +33,7 @@ endif
 
 .PHONY: check-all check-faults check-scan check-scan-fault check-xprop check-xprop-fault \
 	check-latency check-latency-fault check-bist-netlist check-bist-netlist-fault check-random-start \
-	check-random-start-fault check-clock-gates check-reset check-reset-fault
+	check-random-start-fault check-clock-gates check-reset check-reset-fault check-reset-order check-reset-order-fault
 
 check-all: check-scan check-xprop check-latency check-bist-netlist check-random-start check-clock-gates check-reset
 
@@ -91,3 +91,13 @@ check-reset: $(RESET_PART_NETLIST) $(RESET_TOP_NETLIST)
 # Release 1.2's RTL, synthesized in a copy, must fail both
 check-reset-fault:
 	$(ROOT)/checks/reset/fault.sh $(CHECKS_OUT)/reset_fault
+
+# One domain's reset must reach the far end of each ring node's handshake as a clear before the toggle that
+# it clears, at both corners of both final layouts. It reads the physical checks' inputs and runs among them.
+check-reset-order:
+	$(ROOT)/checks/reset/order.sh --part "$(PART_FINAL_NETLIST)" "$(PART_PARASITICS)" \
+	  --top "$(TOP_FINAL_NETLIST)" "$(TOP_PARASITICS)" "$(CHECK_PART_VIEWS)" --out $(PHYS_OUT)/reset_order
+
+# Six delay cells in front of each level synchronizer of a copy of the final partition, routed and extracted
+check-reset-order-fault:
+	$(ROOT)/checks/reset/order_fault.sh $(PART_ODB) $(PHYS_OUT)/reset_order_fault

@@ -45,15 +45,19 @@ CHECK_PART_VIEWS ?= $(PART_RESULTS)
 	check-physical-faults check-tm2-fault check-trunk-fault check-em-fault check-ir-sum-fault check-channels-fault \
 	check-clock-balance-fault check-flat-timing-fault
 
-# Every check runs, and the target fails after the last one if any failed.
+# Every check runs, and the target fails after the last one if any failed. The reset order
+# needs routed parasitics, so a run at placement leaves it out and says so.
+PHYS_RESET_ORDER = $(if $(filter place,$(CHECK_STAGE)),,reset-order)
 check-physical:
-	@failed=""; for check in tm2 trunk em ir-sum channels clock-balance flat-timing; do \
+	@$(if $(PHYS_RESET_ORDER),,echo "check-reset-order: not run at placement";) \
+	failed=""; for check in tm2 trunk em ir-sum channels clock-balance flat-timing $(PHYS_RESET_ORDER); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL physical checks:$$failed"; exit 1; fi; echo "PASS physical checks"
 
 check-physical-faults:
-	@failed=""; for check in tm2 trunk em ir-sum channels clock-balance flat-timing; do \
+	@$(if $(PHYS_RESET_ORDER),,echo "check-reset-order-fault: not run at placement";) \
+	failed=""; for check in tm2 trunk em ir-sum channels clock-balance flat-timing $(PHYS_RESET_ORDER); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-fault || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL physical faults missed:$$failed"; exit 1; fi; echo "PASS physical faults"
