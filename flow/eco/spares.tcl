@@ -361,6 +361,19 @@ puts "spares: $spoiled nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_spares.rpt
 detailed_route -output_drc $::env(REPORTS)/route_drc_spares.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas on the rerouted nets get diodes in the free sites, with the decap and fill taken out
+# and put back around them, so that no start cell moves
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  detailed_route -output_drc $::env(REPORTS)/route_drc_spares.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $::env(REPORTS)/antennas_spares.log
 
 # Census
