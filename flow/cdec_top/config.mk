@@ -70,12 +70,15 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# Band buses
+# Two pairs of TopMetal2 buses cross the logic strip, and a third pair the line buffers' band,
+# whose decap rows carried 75% of Metal1's limit without them at 160 MHz and 65% at 140 MHz.
+export TOP_BAND_BUSES = VSS 76 VDD 91 VDD 108 VSS 123 VSS 165 VDD 180
+
 # The 160 MHz grade
 # Each line buffer is clocked by its own gate and shares no net with flops, so the partition's
-# macro clock lead does not apply here. Two pairs of TopMetal2 buses cross the logic strip, and
-# a third pair the line buffers' band, whose decap rows carried 75% of Metal1's limit without it.
+# macro clock lead does not apply here.
 ifeq ($(GRADE),g160)
-export TOP_BAND_BUSES = VSS 76 VDD 91 VDD 108 VSS 123 VSS 165 VDD 180
 
 # Spare clusters at global placement on 340 x 130 um tiles with 5% of synthesized cells, and
 # decap before detailed routing
