@@ -50,19 +50,19 @@ cdec_part_g160,wire_length_um,799240
 cdec_top,bench_peak_from_ns,1.79072e+06
 cdec_top,bench_peak_to_ns,1.79261e+06
 cdec_top,bench_row_cycles,66560
-cdec_top,cell_area_um2,281620
+cdec_top,cell_area_um2,282622
 cdec_top,core_area_um2,5.46387e+06
 cdec_top,die_area_um2,5.53131e+06
-cdec_top,excepted_endpoints,5086
+cdec_top,excepted_endpoints,4850
 cdec_top,exceptions,24
-cdec_top,hold_slack_ns,0.116
+cdec_top,hold_slack_ns,0.019573
 cdec_top,max_delays_ns,57.1428
 cdec_top,period_ns,7.1428
-cdec_top,power_mw,273.899
-cdec_top,setup_slack_ns,0.301814
-cdec_top,synth_cells,6572
-cdec_top,timed_endpoints,26826
-cdec_top,wire_length_um,1.86668e+06
+cdec_top,power_mw,274.214
+cdec_top,setup_slack_ns,0.435815
+cdec_top,synth_cells,6524
+cdec_top,timed_endpoints,26829
+cdec_top,wire_length_um,1.86937e+06
 cdec_top_g160,bench_peak_from_ns,1.67266e+06
 cdec_top_g160,bench_peak_to_ns,1.67431e+06
 cdec_top_g160,bench_row_cycles,66560
