@@ -8,10 +8,11 @@ its west edge. The block contains four hardened partitions (``cdec_part``, 1,690
 top (``cdec_top``), and both levels are handed over. Ports, registers and their behaviour are given in the
 interface specification.
 
-The figures below are release 1.2's, whose layouts are release 1.1's with spare cells and decap added by an
-ECO at both levels (run record Spare cells and decap on the release 1.1 layouts). Each figure names the run
-that gave it. They come from the release 1.2 run (the fresh-clone ``make signoff`` of commit 7f31628): its
-sign-off runs of the partition and the top and the project's own checks on the same layouts.
+The figures below are release 1.3's. Both levels were built again from the RTL with the reset mends of
+design review rows 34 to 36, and spare cells and decap were then added to each final database (run record
+Releases 1.3 and 2.1: reset mends, both grades built again). Each figure names the run that gave it. They
+come from the release 1.3 runs: the sign-off runs of the partition and the top and the project's own checks
+on the same layouts.
 
 Outline and pins
 ----------------
@@ -63,19 +64,17 @@ should be balanced to it.
 ====================  ====================  ====================  ====================
 Insertion delay       slow (1.08 V 125 C)   typical (1.2 V 25 C)  fast (1.32 V -40 C)
 ====================  ====================  ====================  ====================
-``clk``, views        1.85 to 2.58 ns       1.20 to 1.67 ns       0.84 to 1.17 ns
-``clk``, mean         2.42 ns               1.52 ns               1.02 ns
-``ring_clk``, views   2.00 to 2.45 ns       1.33 to 1.62 ns       0.95 to 1.15 ns
-``ring_clk``, mean    2.65 ns               1.69 ns               1.16 ns
+``clk``, views        1.871 to 2.657 ns     1.216 to 1.760 ns     0.854 to 1.258 ns
+``clk``, mean         2.460 ns              1.547 ns              1.045 ns
+``ring_clk``, views   1.954 to 2.529 ns     1.290 to 1.664 ns     0.922 to 0.938 ns
+``ring_clk``, mean    2.715 ns              1.727 ns              1.185 ns
 ====================  ====================  ====================  ====================
 
-The views rows give the smallest and largest insertion delay of a rising clock in release 1.2's timing views,
-and the mean rows the mean arrival at the registers that the release 1.2 top run measured with its 5%
-derates. Note that the views label ``ring_clk``'s larger arc ``min_clock_tree_path`` and its smaller one
-``max_clock_tree_path`` (2.45 and 2.00 ns at the slow corner), so a tool that takes the labels as they stand
-swaps them. Each clock reaches the four partitions through a balanced H-tree. At the slow corner their
-``clk`` pins lie within 0.023 ns of each other (1.128 to 1.152 ns) and their ``ring_clk`` pins within
-0.046 ns (2.174 to 2.220 ns), by the project's clock balance check on release 1.2's top.
+The views rows give the smallest and largest insertion delay of a rising clock in release 1.3's timing views,
+and the mean rows the mean arrival at the port registers that the release 1.3 top run measured with its 5%
+derates. Each clock reaches the four partitions through a balanced H-tree. At the slow corner their ``clk``
+pins lie within 0.014 ns of each other (1.143 to 1.157 ns) and their ``ring_clk`` pins within 0.020 ns
+(2.177 to 2.197 ns), by the project's clock balance check on release 1.3's top.
 
 Resets
 ------
@@ -192,9 +191,9 @@ The chip's straps must reach each tap on TopMetal2, and keep 5 um from any other
 is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR).
 
 Peak load is a conversion's last sweep and the line-buffer writes that follow it. Over that window of the
-workload run (1,885 ns), the release 1.2 top run gives 273.9 mW for the block, each partition counted at the
-53.2 mW of its own release 1.2 run (212.9 mW in the four) and 34.9 mW in the line buffers. At 1.25 times
-peak power, the load for which the block's IR drop and EM are signed off, that is 342 mW. The tap currents
+workload run (1,885 ns), the release 1.3 top run gives 274.2 mW for the block, each partition counted at the
+53.3 mW of its own release 1.3 run (213.3 mW in the four) and 34.9 mW in the line buffers. At 1.25 times
+peak power, the load for which the block's IR drop and EM are signed off, that is 343 mW. The tap currents
 come from the top's IR run, which feeds each rail from its six taps, and are scaled by 1.25. The EM figures
 are the worst current density on each layer and via as a share of the technology LEF's DC limit, by the
 project's EM check on the IR runs' currents at 1.25 times peak power. The bar is 60% of that limit on every
@@ -203,24 +202,25 @@ layer and via.
 ==============================  ==============================================  ============================
 At 1.25 x peak power            Value                                           Run
 ==============================  ==============================================  ============================
-power                           342 mW (273.9 mW at peak)                       release 1.2 top run
-current per rail at 1.2 V       285 mA (228.2 mA at peak)                       same
-VDD taps, west to east          37.4, 41.3, 54.1, 51.6, 43.6 and 57.3 mA        same
-VSS taps, west to east          57.7, 45.5, 50.9, 54.7, 41.0 and 35.4 mA        same
-static IR drop, partition       0.075% (VDD) and 0.061% (VSS)                   release 1.2 partition run
-static IR drop, top             0.39% (VDD) and 0.34% (VSS)                     release 1.2 top run
-static IR drop, both added      0.46% (VDD) and 0.40% (VSS), limit 2%           the two above
-EM in the partition, worst      Metal1 16% (VSS) and 15% (VDD), Metal4 3%,      release 1.2 partition run,
-                                every other layer and via 2% or less            EM check
-EM at the top, worst            Metal1 52% (VSS) and 41% (VDD), TopVia2 24%,    release 1.2 top run, EM check
-                                Metal5 17%, Metal4 15%, TopMetal2 9%, TopVia1
-                                7%, every other layer and via 6% or less
+power                           343 mW (274.2 mW at peak)                       release 1.3 top run
+current per rail at 1.2 V       286 mA (228.5 mA at peak)                       same
+VDD taps, west to east          37.8, 41.4, 52.3, 52.5, 44.9 and 56.6 mA        same
+VSS taps, west to east          57.4, 45.8, 50.7, 54.2, 41.5 and 36.0 mA        same
+static IR drop, partition       0.104% (VDD) and 0.058% (VSS)                   release 1.3 partition run
+static IR drop, top             0.37% (VDD) and 0.33% (VSS)                     release 1.3 top run
+static IR drop, both added      0.48% (VDD) and 0.39% (VSS), limit 2%           release 1.3 IR sum
+EM in the partition, worst      Metal1 18% (VDD) and 14% (VSS), cell fingers    release 1.3 partition run,
+                                16%, Metal4 3%, every other layer and via 2%    EM check
+                                or less
+EM at the top, worst            Metal1 59.7% (VSS) and 43% (VDD), cell          release 1.3 top run, EM check
+                                fingers 31%, TopVia2 24%, Metal5 21%, Metal4
+                                18%, TopMetal2 and TopVia1 9%, TopMetal1 7%,
+                                every other layer and via 5% or less
 ==============================  ==============================================  ============================
 
 On Metal1 the EM check takes the current of a row rail where the IR solver splits it between the rail and
-the supply-pin fingers of the cells along it: the parallel paths are added and judged at the rail's width
-(run record EM check: rail current through pin fingers). Judged one segment at a time at a finger's width,
-as in the first release 1.2 run of commit 7231365, the top read 61% on one finger beside a decap cell.
+the supply-pin fingers of the cells along it. The parallel paths are added and judged at the rail's width
+(run record EM check: rail current through pin fingers).
 
 The hand-off's ``ir_em.txt`` of each level gives every layer and via with its limit, and the taps' positions.
 The block holds its static IR drop within 2% per rail at 1.25 times peak power, counted from the taps, so the
@@ -244,9 +244,9 @@ Level                      Cells                Share of    Capacitance,        
                            ``decap_4``)         row area    fast                   typical / fast             typical (25 C) / fast
                                                                                                               (-40 C)
 =========================  ===================  ==========  =====================  =========================  =======================
-``cdec_part``, each        12,721, 2,470        89.0%       472 / 496 / 515 pF     2.8 / 20.2 / 130.7 uW      2.8 / 11.0 / 41.0 uW
-``cdec_top``, own rows     81,259, 2,593        98.3%       2.79 / 2.93 / 3.05 nF  16.5 / 119.7 / 774.3 uW    16.3 / 65.3 / 242.5 uW
-whole block                132,143, 12,473      .           4.68 / 4.91 / 5.11 nF  27.6 / 200.5 / 1,297.1 uW  27.3 / 109.5 / 406.5 uW
+``cdec_part``, each        12,654, 2,634        88.8%       472 / 496 / 516 pF     2.8 / 20.2 / 130.8 uW      2.8 / 11.1 / 41.0 uW
+``cdec_top``, own rows     81,164, 2,636        98.3%       2.79 / 2.93 / 3.04 nF  16.5 / 119.5 / 773.6 uW    16.3 / 65.3 / 242.3 uW
+whole block                131,780, 13,172      .           4.67 / 4.91 / 5.10 nF  27.6 / 200.4 / 1,296.9 uW  27.3 / 109.5 / 406.4 uW
 =========================  ===================  ==========  =====================  =========================  =======================
 
 The last column is the kit's Liberty value. Read across the corners it falls as the die heats, from 41.0 uW
@@ -259,24 +259,24 @@ current, since each transistor's source, drain and bulk are tied together.
 models at 125 C, the block's junction temperature, for the typical, slow and fast sections at their
 corner supplies (1.20, 1.08 and 1.32 V). At each Liberty corner's own temperature the same simulation
 lies within 2% of the Liberty. With process and supply held, leakage rises with temperature: a
-partition's decap draws 11.2 uW at 25 C and 20.2 uW at 125 C at the typical corner, and 41.6 uW at -40 C
-and 130.7 uW at 125 C at the fast one. The chip's power model should take the simulated 125 C figures of
-the table, 200.5 uW for the block at the typical corner and 1.30 mW at the fast corner (1.32 V), not the
+partition's decap draws 11.2 uW at 25 C and 20.2 uW at 125 C at the typical corner, and 41.7 uW at -40 C
+and 130.8 uW at 125 C at the fast one. The chip's power model should take the simulated 125 C figures of
+the table, 200.4 uW for the block at the typical corner and 1.30 mW at the fast corner (1.32 V), not the
 Liberty's. The kit's netlists hold no well diode, so the leakage of the n-well junction under the PMOS
 devices, which grows fastest with temperature, is in neither source.
 
-The counts and shares come from the stage's log of ``make part-spares`` and ``make top-spares`` (run record
-Spare cells and decap on the release 1.1 layouts), and ``make decap-cap`` reads the same counts from release
-1.2's final DEFs. The chip's power-integrity model can take the block's decap as one capacitance per level
-between VDD and VSS, spread over the level's rows.
+The counts and shares come from the stage's logs of ``make part-spares`` and ``make top-spares`` in the
+release 1.3 build, and ``make decap-cap`` reads the same counts from release 1.3's final DEFs. The chip's
+power-integrity model can take the block's decap as one capacitance per level between VDD and VSS, spread
+over the level's rows.
 
 Spare cells
 -----------
 
-Both levels carry clusters of spare cells for a later metal-only change: 20 clusters in each partition and
-23 at the top, each with two scan flip-flops (clocked and reset), a MUX2, two delay cells, an XOR2, an AND2,
+Both levels carry clusters of spare cells for a later metal-only change: 21 clusters in each partition and
+21 at the top, each with two scan flip-flops (clocked and reset), a MUX2, two delay cells, an XOR2, an AND2,
 an OR2, a buffer, two NAND2, two NOR2 and two inverters, with every input tied low. With their tie cells and
-clock and reset clones that is 402 cells in each partition and 450 at the top (the stage's logs of
+clock and reset clones that is 421 cells in each partition and 416 at the top (the stage's logs of
 ``make part-spares`` and ``make top-spares``). The specification, section ECO readiness, gives the plan.
 ``spares.txt`` in each level's hand-off folder lists every spare cell with its master, place and
 orientation, and says whether it is free or used. A free spare flip-flop is on no scan chain and a change
@@ -380,13 +380,27 @@ Index          Macro
 7+4p           coefficient memory 1 of partition p
 =============  ======================================================
 
+The partitions' ``mbist_en`` pins are driven by the top's BIST controller from a register in the band, and
+each partition takes its pin into the BIST collar's enable register (``u_bist_collar.enable_q``). That path
+is timed at speed in mbist mode at both levels, in the partition from its pin with the 1.2 ns north budget.
+The release 1.3 sign-off runs give these worst slacks, at the top over the four partitions' pins.
+
+=========  ======  ================  ===============
+Level      Corner  Setup slack (ns)  Hold slack (ns)
+=========  ======  ================  ===============
+partition  slow    4.479             0.708
+partition  fast    5.241             0.253
+top        slow    4.009             1.891
+top        fast    5.785             0.673
+=========  ======  ================  ===============
+
 Scan
 ----
 
 Scan is full. The macros are not on the chains, since BIST tests them. Each level has eight chains, stitched
 by location after placement, and the top's ports carry all 40. ``scan_in[k]`` to ``scan_out[k]`` is chain k of
 the top for k = 0 to 7, and chain k-8-8p of partition p for k = 8+8p to 15+8p. The chains shift at 20 MHz,
-and the longest has 296 flip-flops, so 296 shift cycles (14.8 us) load every chain.
+and the longest has 291 flip-flops, so 291 shift cycles (14.55 us) load every chain.
 
 Each level's ``ring_clk`` flip-flops lead its chain 0, which then passes to ``clk`` flip-flops through one
 lockup latch (sg13g2_dllrq_1, transparent while ``ring_clk`` is low). So chains 0, 8, 16, 24 and 32 each hold
@@ -395,13 +409,12 @@ one lockup latch, which adds no shift cycle, and every chain ends on a ``clk`` f
 ==========================  =========================================  ===================
 Chains                      Flip-flops on chains 0 to 7                 Scan flip-flops
 ==========================  =========================================  ===================
-top (chains 0 to 7)         289, 290, 296, 290, 289, 290, 290, 290      2,324
-each partition (8+8p on)    179, 179, 180, 182, 178, 180, 179, 180      1,437
+top (chains 0 to 7)         290, 291, 290, 291, 290, 291, 290, 291      2,324
+each partition (8+8p on)    179, 180, 180, 180, 180, 180, 180, 180      1,439
 ==========================  =========================================  ===================
 
-The lengths are those that the project's scan shift check measured through every chain of release 1.2's
-layouts of both levels, the same as release 1.1's. The free spare flip-flops (40 in each partition and 46 at
-the top) are not counted.
+The lengths are those that the project's scan shift check measured through every chain of release 1.3's
+layouts of both levels. The free spare flip-flops (42 in each partition and 42 at the top) are not counted.
 
 Capture
 ~~~~~~~
@@ -446,21 +459,22 @@ The tester must:
 - keep ``mbist_en`` at 0
 
 A capture cycle that pulses both clocks is not timed, and may capture wrong data wherever a path crosses
-between them. At the top, the partitions are timed through their timing views, which are written in func
-mode. What ``test_mode`` changes inside a partition is covered by the partition's own capture timing.
+between them. At the top, the partitions are timed through their timing views, which are written in mbist
+mode (func with ``mbist_en`` free). What ``test_mode`` changes inside a partition is covered by the
+partition's own capture timing.
 
 The capture mode has been timed by sign-off's timing and crossings checks since the release 1.0 layouts.
-The release 1.2 sign-off runs time it at both levels (the table below), and every path meets. Its worst
+The release 1.3 sign-off runs time it at both levels (the table below), and every path meets. Its worst
 hold is the same path as in func at both levels, and its worst removal is on a reset synchronizer's own
 flip-flop.
 
 ==========  ======  ================  ===============  ===================  ==================
 Level       Corner  Setup slack (ns)  Hold slack (ns)  Recovery slack (ns)  Removal slack (ns)
 ==========  ======  ================  ===============  ===================  ==================
-partition   slow    16.490            0.139            35.02                0.328
-partition   fast    19.576            0.045            36.74                0.080
-top         slow    21.266            0.352            34.73                0.982
-top         fast    23.105            0.116            39.31                0.359
+partition   slow    17.241            0.162            34.36                0.181
+partition   fast    19.837            0.028            36.72                0.026
+top         slow    21.067            0.254            35.90                0.701
+top         fast    23.118            0.020            39.80                0.167
 ==========  ======  ================  ===============  ===================  ==================
 
 Hand-off views
@@ -482,7 +496,8 @@ in ``cdec_part/`` where it applies)
                                           taps on TopMetal2, obstructions over all of it but a 6.4 um
                                           strip along the east edge
 ``cdec_top_slow.lib``, ``_typ.lib``,      timing model per corner, each written in a session of its
-``_fast.lib``                             own (func mode, no derate, clock insertion as tree arcs)
+``_fast.lib``                             own (func mode at the top and mbist mode in the partition,
+                                          no derate, clock insertion as tree arcs)
 ``cdec_top.v``                            final netlist without physical cells, instantiating
                                           ``cdec_part`` four times
 ``cdec_top_physical.v``                   the same with fill, decap, tap and antenna cells
@@ -537,10 +552,8 @@ position, width and layer equals the pin rectangle of ``cdec_top.lef``, which th
 Open items
 ----------
 
-Release 1.2 adds spare cells and decap to release 1.1's layouts of both levels by an ECO, which each level's
-sign-off configuration declares against release 1.1's final database (run record Spare cells and decap on
-the release 1.1 layouts). It is signed off at both levels, and the project's own checks pass on both final
-layouts (run record Release 1.2). What remains open:
+Release 1.3 is signed off at both levels, and the project's own checks pass on both final layouts (run
+record Releases 1.3 and 2.1: reset mends, both grades built again). What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -550,10 +563,14 @@ layouts (run record Release 1.2). What remains open:
      - Figure
      - From
    * - Hold margin at the fast corner
-     - The worst hold slack at the fast corner is +0.045 ns in the partition and +0.116 ns at the top.
-       The spares stage repairs no timing, so these are the margins that release 1.1's ECO set, as the
-       spares stage's routing and a new extraction left them.
-     - release 1.2 sign-off runs
+     - The worst hold slack at the fast corner is +0.026 ns in the partition (the removal check at the
+       core reset synchronizer in capture mode) and +0.020 ns at the top. The spares stage repairs no
+       timing.
+     - release 1.3 sign-off runs
+   * - EM margin at the top
+     - The worst Metal1 segment of VSS at the top (x = 1,790 um, y = 790 um) carries 59.7% of the LEF's DC
+       limit at 1.25 times peak power, against the bar of 60%.
+     - release 1.3 top run, EM check
    * - Scan capture
      - A capture cycle that pulses both clocks is not timed. Scan also writes the macros, so the
        coefficients must be loaded again after a scan test.
@@ -566,34 +583,35 @@ layouts (run record Release 1.2). What remains open:
 The 160 MHz grade
 -----------------
 
-The 160 MHz grade has the same ports, pin orders, outline, taps and supply as release 1.2, and its
-interface differs only in the figures that follow the period (interface specification, section The 160
-MHz grade). ``make g160-handoff`` writes its hand-off into ``build/g160/handoff``, with the same files as
+The 160 MHz grade (release 2.1) has the same ports, pin orders, outline, taps and supply as release 1.3,
+and its interface differs only in the figures that follow the period (interface specification, section The
+160 MHz grade). ``make g160-handoff`` writes its hand-off into ``build/g160/handoff``, with the same files as
 above: timing views at 6.25 ns written one corner a session from constraints without driving cells,
 netlists, SPEF, SDC per mode, pin orders, spares, the BIST log, and IR and EM at 1.25 times the grade's own
-peak power with the taps' currents. The hand-off's own checks passed on release 2.0's layouts.
+peak power with the taps' currents. The hand-off's own checks passed on release 2.1's layouts.
 
-The figures below are release 2.0's: its partition from the fresh-clone build of commit bb241a9 and its
-top from the build of commit 8dedb2a, whose grid has a third pair of TopMetal2 buses across the line
-buffers' band (run record 160 MHz grade: build and sign-off from a fresh clone). The first top, without
-that pair, read 75% on one VSS Metal1 rail and was not released.
+The figures below are release 2.1's. The grade was built again at both levels from the same mended RTL,
+with its own output stage, and signed off (run record Releases 1.3 and 2.1: reset mends, both grades built
+again).
 
 ==============================  ==============================================  ============================
 At 1.25 x peak power            Value                                           Run
 ==============================  ==============================================  ============================
-power                           391.5 mW (313.2 mW at peak; 61.0 mW a           grade top and partition
+power                           390.7 mW (312.6 mW at peak; 61.0 mW a           grade top and partition
                                 partition)                                      sign-off runs
-current per rail at 1.2 V       326.3 mA (261.0 mA at peak)                     same
-VDD taps, west to east          43.4, 47.5, 59.4, 59.5, 51.6 and 64.8 mA        grade top run
-VSS taps, west to east          65.5, 52.6, 57.1, 62.1, 47.6 and 41.2 mA        same
-static IR drop, top             0.43% (VDD) and 0.38% (VSS)                     same
-static IR drop, both added      0.53% (VDD) and 0.46% (VSS), limit 2%           grade IR sum
-EM at the top, worst            VSS Metal1 54%, VDD Metal1 35%, TopVia2 28%,    grade EM check
-                                Metal5 24%, Metal4 20%, every other layer and
-                                via under 20%
-EM in the partition, worst      Metal1 19%, cell fingers 20%, every other       grade EM check
-                                layer and via 4% or less
+current per rail at 1.2 V       325.6 mA (260.5 mA at peak)                     same
+VDD taps, west to east          43.3, 47.4, 59.7, 59.3, 51.1 and 64.6 mA        grade top run
+VSS taps, west to east          65.7, 52.3, 57.6, 61.3, 47.4 and 41.2 mA        same
+static IR drop, partition       0.098% (VDD) and 0.078% (VSS)                   grade partition run
+static IR drop, top             0.42% (VDD) and 0.38% (VSS)                     grade top run
+static IR drop, both added      0.52% (VDD) and 0.46% (VSS), limit 2%           grade IR sum
+EM at the top, worst            VSS Metal1 53%, VDD Metal1 39%, TopVia2 28%,    grade EM check
+                                Metal5 24%, Metal4 20%, cell fingers 35%,
+                                every other layer and via 10% or less
+EM in the partition, worst      Metal1 17% (VSS) and 16% (VDD), cell fingers    grade EM check
+                                17%, every other layer and via 4% or less
 ==============================  ==============================================  ============================
 
-The partition's decap leakage at 125 C is as in section Decoupling capacitance: the grade places the same
-decap cells in the same share of its rows.
+The grade's decap is within 1% of release 1.3's. ``make decap-cap`` counts 12,625 ``sg13g2_decap_8`` and
+2,551 ``sg13g2_decap_4`` in each partition of the grade's final DEFs and 80,871 and 2,697 at the top, which
+give the block 4.89 nF and 199.7 uW of leakage at 125 C at the typical corner (1.29 mW at the fast corner).

@@ -446,6 +446,36 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-tm2``
      - TopMetal2 lines over 5 um wide keep 5 um from a neighbour that runs beside them for over 50 um.
      - passes, final GDS of the top
+   * - reset clears
+     - ``check-reset``
+     - Two checks of both levels' synthesized netlists, the partition a black box at the top. No functional
+       input of a coefficient memory (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN``, ``A_BM``) may
+       come from a flip-flop with an asynchronous clear, and ``A_BIST_EN`` must come from one flip-flop that
+       clears it to 0. No register may be cleared by the other domain's reset, directly or through a
+       register of that domain, or take data or a clock enable from a register that is, and each
+       partition's clock and reset pins must come from their own ports. The fault target synthesizes
+       release 1.2's RTL in a copy, on which both checks must fail on the registers of design review rows
+       34 and 35, and then plants four faults in those netlists.
+     - passes on both grades: 1,439 registers in the partition (1,266 on ``clk``, 173 on ``ring_clk``) and
+       2,324 at the top (2,192 and 132), none cleared from the other domain. The fault target fails release
+       1.2's netlists on 8 coefficient-memory inputs, and on 12 registers cleared from the other domain and
+       181 fed by them in the partition (12 and 117 at the top), and sees every planted fault (release 1.3
+       run)
+   * - reset order
+     - ``check-reset-order``
+     - OpenSTA on each level's final netlist and parasitics at the slow and fast corners, with propagated
+       clocks, 5% OCV and the partition's views at the top. For each reset, the latest fall of its pin at
+       the first flip-flop of the level synchronizer that clears the far end of a ring node's handshake must
+       come before the earliest change that the same reset makes at the far end's toggle synchronizer. Each
+       arrival counts from its own capture clock, and the margin must be at least the two flip-flops' setup
+       and hold window plus 0.1 ns (the 0.05 ns hold uncertainty at each clock pin). With ``test_mode`` at 1
+       the margins are reported and not judged. The fault target puts six delay cells in front of each level
+       synchronizer of a copy of the final partition and routes it again, and both orders must fail at both
+       corners while the unchanged partition passes.
+     - passes on release 1.3's final layouts of both levels: margins of 1.115 to 2.147 ns at the slow
+       corner and 0.383 to 0.748 ns at the fast one, the smallest the top's core reset (0.383 ns against
+       0.135 ns required). The fault target fails on a copy of the partition (run record Releases 1.3 and
+       2.1: reset mends, both grades built again). Not run on release 2.1's layouts.
    * - EM
      - ``check-em``
      - Every strap, via and rail under 60% of the technology LEF's DC density at 1.25 times peak power,
@@ -457,13 +487,15 @@ named in the README, and "placed" means the check ran on a placed database, not 
        fault target must fail on sample currents over the bar on TopMetal1, TopVia2 and a rail join, on a
        stray segment, on a LEF limit that differs from the specification, on the partition's power four
        times over and on one cell's power set to 110% of the bar in its narrowest shape.
-     - passes on every layer and via of both levels (release 1.2): top Metal1 52% of the LEF's DC limit
-       (VSS) and 41% (VDD), TopVia2 24%; partition Metal1 16%; a cell's own current in its narrowest pin
-       shape 22% at the top and 18% in the partition
+     - passes on every layer and via of both levels of both grades. Release 1.3 reads top Metal1 59.7% of
+       the LEF's DC limit (VSS) and 43% (VDD), TopVia2 24% and partition Metal1 18%, and a cell's own
+       current in its narrowest pin shape reads 31% at the top and 16% in the partition. Release 2.1 reads
+       53%, 39%, 28% and 17%, and 35% and 17% for a cell.
    * - IR sum
      - ``check-ir-sum``
      - Partition and top drops added per rail at 1.25 times peak power, within 2%.
-     - passes: 0.46% on VDD and 0.40% on VSS over both levels (release 1.2)
+     - passes: 0.48% on VDD and 0.39% on VSS over both levels (release 1.3), 0.52% and 0.46%
+       (release 2.1)
    * - flat timing
      - ``check-flat-timing``
      - Both levels' final netlists linked flat in OpenSTA with the top's parasitics and the partition's read
@@ -475,6 +507,10 @@ named in the README, and "placed" means the check ran on a placed database, not 
        target gives one accumulator memory of partition 2 an 8 ns read and expects that path to fail.
      - passes in every mode and corner, capture included (release 1.1): worst setup +0.306 ns (slow), worst
        hold +0.048 ns (fast)
+
+The bench runs without delays, so it cannot place a clear inside a macro's sampling window or between two
+clock edges. Design review rows 34 and 35 are therefore covered by the two reset checks, and row 36 by the
+mbist-mode timing in both levels' sign-off runs.
 
 Clock-tree slew is judged by sign-off's clocks check at every clock pin. The constraints set no clock-path
 slew limit of their own, so the project keeps no check of its own for it. Release 1.0 had one, which found no
