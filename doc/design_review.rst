@@ -311,7 +311,8 @@ named in the README.
        ahead in one flip-flop of its own, so a reset can cut an access but not move it (specification,
        section Toggle handshake).
      - reset check of the coefficient memories' inputs (``check-reset``), bench
-     - planned
+     - failed on release 1.2's RTL (8 inputs of the two memories from registers with a clear); passed on
+       the RTL and netlists of releases 1.3 and 2.1, and the bench passes on both
    * - 35
      - Each reset cleared the far end of every ring handshake through a synchronizer that asserts
        asynchronously. A ring reset dropped ``core_req`` between ``clk`` edges into registers it does not
@@ -320,8 +321,10 @@ named in the README.
      - high
      - Each end is cleared asynchronously by its own domain's reset only. The far reset arrives through a
        two-flop synchronizer of its pin's level as a synchronous clear and as ``core_down``.
-     - reset check of every register's clear and inputs by domain (``check-reset``), bench
-     - planned
+     - reset check of every register's clear and inputs by domain (``check-reset``), order of the clears
+       in the final layouts (``check-reset-order``), bench
+     - failed on release 1.2's RTL (12 registers a level cleared from the other domain); passed on
+       releases 1.3 and 2.1, the order with at least 0.383 ns to spare at the fast corner
    * - 36
      - The partition's constraints held ``mbist_en`` by case analysis in mbist mode, and its timing views
        were written from func, where it is held too. The path from the top's band register to the collar's
@@ -330,4 +333,5 @@ named in the README.
      - ``mbist_en`` is free in the partition's mbist mode with the 1.2 ns north budget, the views are
        written in mbist mode, and the flat check holds it in func and capture only.
      - mbist-mode timing at both corners in both levels' sign-off, flat timing
-     - planned
+     - passed in the sign-off runs of releases 1.3 and 2.1: into the partition's collar +4.48 ns setup and
+       +0.71 ns hold (slow), +5.24 ns and +0.25 ns (fast) at 140 MHz

@@ -600,6 +600,8 @@ down the band's TopMetal1, into the edge buses and through the stubs into the pi
 bus through a gap. The south strip, which holds the column port buffers, is fed by a pair of 10 um
 TopMetal2 straps down each partition's south spine, each ending in a 70 um foot across the TopMetal1 in the
 strip. The partition leaves TopMetal2 free, and the VSS pin bus has a gap where the VDD strap passes.
+Both grades also carry the three pairs of 10 um TopMetal2 band buses that section The 160 MHz grade derives,
+which hold the band's straps together across the logic strip and the line buffers' band.
 
 The top's rows keep 4 um off the partitions and the line buffers. Closer, a row's rail lies in the band
 grid's keep-out above a partition or in a line buffer's grid halo, and gets no via to the straps.

@@ -185,7 +185,7 @@ The check is not part of the sign-off testbench, because sign-off does not let i
 design and its design check rejects the ``bind``. Sign-off's gate-level and mutant runs would not reach the
 gates either, since a netlist has no ``cdec_clock_gate`` and the mutant runs flatten the design. The check
 therefore runs wherever the bench script builds the bench on RTL: ``make check-clock-gates`` runs all twelve
-runs on release 1.1's RTL in CI and among ``make signoff``'s own checks, and CI's two-lane build has it too.
+runs on the current RTL in CI and among ``make signoff``'s own checks, and CI's two-lane build has it too.
 The grade's RTL is checked with ``make check-clock-gates CHECK_RTL_TARGET=g160-rtl CHECK_RTL=build/g160/rtl``,
 and its two-lane build by ``tests/two_lane/run.sh`` with ``RTL_DIR=build/g160/rtl``.
 Sign-off's faults check applies the clock-gate mutant as a patch (fault ``clock_gate_reset_inverted`` of the
@@ -394,7 +394,8 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-scan``
      - Shifts a pattern through every chain of both levels (Verilator, cells from Liberty) and checks that it
        arrives after exactly the chain's traced length, and that every scan cell is on a chain.
-     - passes on both release 1.1 final databases (8 chains of 178 to 182 in the partition, 40 at the top)
+     - passes on the final databases of releases 1.3 and 2.1 (8 chains of 179 to 180 in the partition, 40
+       at the top)
    * - X check
      - ``check-xprop``
      - Four-state RTL simulation in Icarus: no control output unknown after reset, through a ring access and
@@ -416,7 +417,7 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - The bench from start 2, all ones and random starts (1 to 200 on RTL, 1 to 40 on the synthesized
        netlists of both levels), ``bist_busy`` and ``workload``, with no forced reset edge; each run must
        pass (see Random start states).
-     - passes, release 1.1's RTL and synthesized netlists (484 of 484 runs)
+     - passes, release 1.3's RTL and synthesized netlists (484 of 484 runs), and the grade's
    * - floorplan and scan
      - ``ci-floorplan``
      - Macro rows and orientation, spines, pin sides, utilization, keep-out, supply layers, eight chains
@@ -435,13 +436,14 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - ``check-clock-balance``
      - The clock arrival at the four partitions' ``clk`` and ``ring_clk`` pins within 0.1 ns of each other at
        the slow corner, from the final parasitics.
-     - passes: clk 1.129 to 1.151 ns, ring_clk 2.174 to 2.220 ns (release 1.1)
+     - passes: clk 1.143 to 1.157 ns, ring_clk 2.177 to 2.197 ns (release 1.3); clk 1.142 to 1.190 ns,
+       ring_clk 2.198 to 2.226 ns (release 2.1)
    * - trunks
      - ``check-trunk``
      - Clock trunks at twice default width and spacing from the pin to each partition's first buffer; only a
        trunk buffer's pin access may be narrower, on Metal2 and within 2.1 um of the pin.
-     - passes, final layouts of both levels: every trunk segment at twice the default width or more, 56
-       pin-access tapers on Metal2 reaching at most 2.02 um beyond their pins (2.1 um allowed, release 1.1)
+     - passes, final layouts of both levels: every trunk segment at twice the default width or more, 59
+       pin-access tapers on Metal2 reaching at most 2.03 um beyond their pins (2.1 um allowed, release 1.3)
    * - TM2.bR
      - ``check-tm2``
      - TopMetal2 lines over 5 um wide keep 5 um from a neighbour that runs beside them for over 50 um.
@@ -475,7 +477,8 @@ named in the README, and "placed" means the check ran on a placed database, not 
      - passes on release 1.3's final layouts of both levels: margins of 1.115 to 2.147 ns at the slow
        corner and 0.383 to 0.748 ns at the fast one, the smallest the top's core reset (0.383 ns against
        0.135 ns required). The fault target fails on a copy of the partition (run record Releases 1.3 and
-       2.1: reset mends, both grades built again). Not run on release 2.1's layouts.
+       2.1: reset mends, both grades built again). On release 2.1's final layouts, run by its make target
+       with the grade's inputs, it passes with 0.509 ns at least (the partition's core reset, fast).
    * - EM
      - ``check-em``
      - Every strap, via and rail under 60% of the technology LEF's DC density at 1.25 times peak power,
@@ -505,8 +508,8 @@ named in the README, and "placed" means the check ran on a placed database, not 
        that the partition's constraints hold in a mode held in every copy. Setup and hold must be met
        everywhere, every loaded net must carry parasitics and no constraint may match nothing. The fault
        target gives one accumulator memory of partition 2 an 8 ns read and expects that path to fail.
-     - passes in every mode and corner, capture included (release 1.1): worst setup +0.306 ns (slow), worst
-       hold +0.048 ns (fast)
+     - passes in every mode and corner, capture included: worst setup +0.436 ns (slow) and hold +0.020 ns
+       (fast) on release 1.3, +0.188 ns and +0.020 ns on release 2.1
 
 The bench runs without delays, so it cannot place a clear inside a macro's sampling window or between two
 clock edges. Design review rows 34 and 35 are therefore covered by the two reset checks, and row 36 by the

@@ -64,6 +64,11 @@ g160 top, first        sign-off     +0.213      0             -0.004     0      
 g160 part, clone       sign-off     +0.149      0             +0.016     0            0         .            g160_fresh_clone.rst
 g160 top, clone        sign-off     +0.248      0             +0.056     0            0         .            g160_fresh_clone.rst
 g160 top, rebuilt      sign-off     +0.248      0             +0.056     0            0         .            g160_fresh_clone.rst
+1.3 part               sign-off     +0.535      0             +0.026     0            0         .            release_1_3.rst
+1.3 top, first         sign-off     +0.443      0             +0.036     0            .         .            release_1_3.rst
+1.3 top, band buses    sign-off     +0.436      0             +0.020     0            0         .            release_1_3.rst
+2.1 g160 part          sign-off     +0.230      0             +0.019     0            0         .            release_1_3.rst
+2.1 g160 top           sign-off     +0.188      0             +0.040     0            0         .            release_1_3.rst
 =====================  ===========  ==========  ============  =========  ===========  ========  ===========  =======================
 
 The run record Top gate-level simulation from random start 2 traces one failing start and has no stage row,
@@ -72,5 +77,7 @@ interface errors on release 1.0 and 1.1 (bench runs). The record EM check: rail 
 judges the currents of release 1.2's first run again and has no stage row either, nor does the grid
 study in the record 160 MHz grade: band supply grid. The rows g160 part and top, clone are the grade's
 fresh-clone build of commit bb241a9, and g160 top, rebuilt the top of commit 8dedb2a on that partition
-(record 160 MHz grade: build and sign-off from a fresh clone). The rows release 1.2 part
+(record 160 MHz grade: build and sign-off from a fresh clone). The rows 1.3 and 2.1 are the runs of
+record Releases 1.3 and 2.1: reset mends, both grades built again, and 1.3 top, first is the top without
+the band buses, which failed the EM check. The rows release 1.2 part
 and top are the run of commit 7f31628; the first run, of commit 7231365, gave the same figures.
