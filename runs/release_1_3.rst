@@ -87,8 +87,9 @@ Results
 -------
 
 Every figure is from the runs above. Timing is at the slow corner for setup and the fast corner for hold.
-``signoff run --release`` ran on the same layouts in clones of the record commits b2951a1 (140 MHz) and
-3bbd64e (grade), each into a folder of its own.
+``signoff run --release`` ran on the same layouts in clones of the record commits, each into a folder of
+its own: both partitions at 9b974b6, the grade's top at 3bbd64e and the 140 MHz top at b2951a1. None of
+these commits changes a file that the runs read but the records that the record check compares with.
 
 =====================  ==========  ==========  ==========  ==========
 Figure                 1.3 part    1.3 top     2.1 part    2.1 top
