@@ -131,3 +131,18 @@ Not run
 
 - The layouts were not built again from one fresh clone of 3bbd64e.
 - The kit's extra DRC rules at the top, and the stricter antenna deck, as at releases 1.2 and 2.0.
+
+Weaknesses
+----------
+
+- The coefficient port's decision flip-flops (``access_write``, ``access_read``) sample ``core_req``, which
+  a core reset clears asynchronously. A clear inside their setup and hold window can leave one metastable
+  for part of the 7.1 ns cycle before the port's registers take it. No check measures this.
+- ``check-reset`` judges structure on the synthesized netlists only: it sees no timing, metastability,
+  reset length or release, and at the top the partition is a black box. ``check-reset-order`` uses its own
+  constraints (a ``sg13g2_buf_4`` drive on the reset pins, no credit for the clocks' common path), covers
+  the assertion of each reset only, and its 0.1 ns bound is a judgement. Its fault run covers the partition
+  alone.
+- The accumulator memories and the line buffers still take their inputs from registers that the core reset
+  clears. Their contents are discarded after a core reset, as the interface specification says.
+- The 140 MHz top's EM reads 59.7% of Metal1's limit on one VSS rail segment, 0.3 points under the bar.

@@ -57,7 +57,9 @@ figures below come from those runs.
   cycles a row (64,754 at N = 128), since the header waits for the row's end. The tree builder does not
   take the partitions' insertion delay with the H-trees in place. Mutant survivors are listed in the
   verification plan. The 140 MHz top's EM reads 59.7% of Metal1's limit on one VSS rail segment under the
-  north bus, 0.3 points under the 60% bar, which the band buses did not relieve there. The layouts were not
+  north bus, 0.3 points under the 60% bar, which the band buses did not relieve there. The coefficient
+  port's decision flip-flop can go metastable when a reset lands in its window, which no check measures
+  (run record Releases 1.3 and 2.1, section Weaknesses). The layouts were not
   built again from one fresh clone of 3bbd64e (run record Releases 1.3 and 2.1, section Builds).
 
 RTL freeze is declared at commit 5dff213. Two RTL changes came after it, each named by the failing tests
