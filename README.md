@@ -62,9 +62,10 @@ figures below come from those runs.
   (run record Releases 1.3 and 2.1, section Weaknesses). The layouts were not
   built again from one fresh clone of 3bbd64e (run record Releases 1.3 and 2.1, section Builds).
 
-RTL freeze is declared at commit 5dff213. Two RTL changes came after it, each named by the failing tests
-that called for it: the clock gates are held open while their block's reset is asserted (commit ec984b5,
-release 1.0), and the late-error fix of release 1.1, kept as `eco/late_error.patch`.
+RTL freeze is declared at commit 5dff213. Three RTL changes came after it, each named by the failing tests
+or checks that called for it: the clock gates are held open while their block's reset is asserted (commit
+ec984b5, release 1.0), the late-error fix of release 1.1, kept as `eco/late_error.patch`, and the reset
+mends of release 1.3, kept as `eco/reset_mend.patch`.
 
 ## Releases
 
