@@ -60,7 +60,8 @@ figures below come from those runs.
   north bus, 0.3 points under the 60% bar, which the band buses did not relieve there. The coefficient
   port's decision flip-flop can go metastable when a reset lands in its window, which no check measures
   (run record Releases 1.3 and 2.1, section Weaknesses). The layouts were not
-  built again from one fresh clone of 3bbd64e (run record Releases 1.3 and 2.1, section Builds).
+  built and signed off from one fresh clone of 3bbd64e (run record Releases 1.3 and 2.1, section Builds);
+  a fresh clone rebuilt the 140 MHz partition with final DEF files equal line for line to the released ones.
 
 RTL freeze is declared at commit 5dff213. Three RTL changes came after it, each named by the failing tests
 or checks that called for it: the clock gates are held open while their block's reset is asserted (commit
