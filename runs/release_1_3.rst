@@ -129,10 +129,10 @@ grade, top's band register to the pins     +3.183 / +1.629 ns     +4.932 / +0.53
 Not run
 -------
 
-- The layouts were not built again, and signed off, from one fresh clone of 3bbd64e. A fresh clone of
-  3bbd64e with an empty build folder and home rebuilt the 140 MHz partition (``make signoff-part-build``),
-  and its final DEF files before and after the spares stage are equal line for line to the released ones.
-  The top's rebuild in that clone had not ended when these records were written.
+- The layouts were not signed off from one fresh clone of 3bbd64e. A fresh clone of 3bbd64e with an empty
+  build folder and home rebuilt both 140 MHz levels (``make signoff-part-build signoff-top-build``, in
+  one hour), and the final DEF files of both levels, before and after the spares stage, are equal line for
+  line to the released ones. The grade was not rebuilt that way.
 - The kit's extra DRC rules at the top, and the stricter antenna deck, as at releases 1.2 and 2.0.
 
 Weaknesses

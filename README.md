@@ -61,7 +61,7 @@ figures below come from those runs.
   port's decision flip-flop can go metastable when a reset lands in its window, which no check measures
   (run record Releases 1.3 and 2.1, section Weaknesses). The layouts were not
   built and signed off from one fresh clone of 3bbd64e (run record Releases 1.3 and 2.1, section Builds);
-  a fresh clone rebuilt the 140 MHz partition with final DEF files equal line for line to the released ones.
+  a fresh clone rebuilt both 140 MHz levels with final DEF files equal line for line to the released ones.
 
 RTL freeze is declared at commit 5dff213. Three RTL changes came after it, each named by the failing tests
 or checks that called for it: the clock gates are held open while their block's reset is asserted (commit
