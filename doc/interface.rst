@@ -701,6 +701,8 @@ during a ring reset.
   coefficients are kept.
 - An access whose handshake is in flight when either reset is asserted may or may not take effect in the core.
   It is reported refused if the ring survives and the core had not answered.
+  A frame that ends within three bytes after a request (one of the wrong length) may report an access of it
+  lost to a core reset as timeout instead of refused, and ``REFUSED`` then does not count it.
 
 Where requests meet
 -------------------
